@@ -129,17 +129,18 @@ The vSID map is held in eight banks of 256 entries (bank = index bits
 Each map entry is one 32-bit word: 26 data bits and 6 check bits of one
 (32,26) SEC-DED code, shared by both maps.
 
-=====  ============  ===================================  ===============================
-Bits   vSID entry    vASID entry                          Note
-=====  ============  ===================================  ===============================
-19:0   Physical SID  15:0 physical ASID, 19:16 spare      Issued in the command
-20     Valid         Valid                                Clear: command rejected
-25:21  Flags         Spare                                Stored and corrected, not used
-31:26  Check bits    Check bits
-=====  ============  ===================================  ===============================
+The data bits of the two kinds of entry are given in the table below.
 
-The vASID entry holds its valid flag at bit 16 of the data, and bits 25:17
-are spare: bit 20 of a vASID entry is spare too.
+=====  ===========================  ===========================  ==================================
+Bits   vSID entry                   vASID entry                  Note
+=====  ===========================  ===========================  ==================================
+15:0   Physical SID, bits 15:0      Physical ASID                Issued in the command
+16     Physical SID, bit 16         Valid                        vASID: clear rejects the command
+19:17  Physical SID, bits 19:17     Spare                        Stored and corrected, not used
+20     Valid                        Spare                        vSID: clear rejects the command
+25:21  Flags                        Spare                        Stored and corrected, not used
+31:26  Check bits                   Check bits
+=====  ===========================  ===========================  ==================================
 
 The check bits are a Hsiao code. Data bit ``i`` for ``i`` from 0 to 19 has
 the ``i``-th 3-of-6 column in lexicographic order of its three check-bit
@@ -194,7 +195,8 @@ A dropped command never reaches the invalidation pipeline, so a sync after
 it must not be completed by the VCQ. The hypervisor restarts a stopped
 queue in this order:
 
-1. Stop the fetch engine from fetching the queue.
+1. Stop the fetch engine from fetching the queue, and wait until it holds
+   no fetched command of the queue.
 2. Wait until ``QSTAT[q].OCCUPANCY`` reads zero, so no command of the queue
    is left in the VCQ.
 3. Read the progress record. ``ERR_INDEX`` is the index of the rejected
@@ -267,7 +269,7 @@ pending until its completion write transfers.
 An acknowledgement at the same edge as a sync hand-off of the same queue is
 applied first, so its tag is not marked. An acknowledgement of a tag that
 is not outstanding, including a tag at the edge at which it is allocated,
-is ignored and increments ``STRAY_ACK_COUNT``. Each queue has at most one
+is ignored and increments ``STRAY_ACK``. Each queue has at most one
 pending sync, and a second sync waits at the head of its queue until the
 first has transferred.
 
@@ -397,6 +399,9 @@ asserted together with the resets of the queue-fetch engine and the
 invalidation pipeline of the same root-complex group, because a tag held
 outside would otherwise later complete a new sync early.
 
+Each reset must be held for at least three edges of its clock, with the
+clock running, so that the reset reaches every synchronous flop.
+
 After release the memory controllers write zeros to every map entry,
 owner record and progress record (256 cycles), and then set
 ``STATUS.INIT_DONE``. ``in_ready`` stays low until ``CTRL.EN`` is written
@@ -406,7 +411,9 @@ with 1.
 --------------------
 
 ``mgmt_rst_n`` is asserted asynchronously and released through a
-two-stage synchronizer clocked by ``mgmt_clk``. It clears only the
+two-stage synchronizer clocked by ``mgmt_clk``, followed by two more
+``mgmt_clk`` flops as in section 7.1, the last of which gates ``reg_ack``
+and drives the synchronous resets of the management side. It clears only the
 management side of the register port: the request level falls, the core
 finishes an access that it has begun, lowers its acknowledge, and goes on
 with the command flow untouched. ``reg_ack`` is low during the reset and
@@ -439,7 +446,9 @@ table below, and bit 31 is set once the test has ended. ``bist_done``
 follows ``BIST.DONE`` and ``bist_fail`` is high when done with any fail
 bit set. Both clear at the next start. After a test, ``in_ready`` stays low
 until the hypervisor has rewritten the maps and records and set
-``CTRL.EN``.
+``CTRL.EN``. A test leaves ``QCFG``, ``QINDEX`` and the stop flags as they
+were, and zeroes the progress records, so the hypervisor reads the
+``ERR_INDEX`` of a stopped queue before it starts a test.
 
 ==========  ==========================  ===========
 Bits        Macros                      Controller

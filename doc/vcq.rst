@@ -1,0 +1,735 @@
+.. ==================================================================
+.. vcq.rst    Specification of the VCQ block
+.. ==================================================================
+
+#######################
+VCQ block specification
+#######################
+
+==========
+1 Overview
+==========
+
+The VCQ virtualizes the IOMMU command queues of one root-complex group.
+Guests write invalidation commands into their own queues without a trap to
+the hypervisor, and the queue-fetch engine presents those commands at the
+west edge. The VCQ forces the VMID of the queue's owner into each command,
+maps its virtual stream ID (vSID) and virtual ASID (vASID) to physical ones
+inside the owner's window, and issues it east to the IOMMU invalidation
+pipeline. Only TLB, configuration-cache and ATC invalidations and syncs are
+accepted. A command of any other kind, or one outside its window, is
+rejected, and the rejection stops its own queue and posts an error code.
+A sync is not issued. It completes with a 32-bit write to its 64-bit
+completion address once every earlier command of its queue has been
+acknowledged.
+
+The block is one flat level named ``vcq`` with top module ``vcq``, built
+in ASAP7 for an 800 MHz core clock. The chip carries eight instances, one
+per root-complex group.
+
+The number of queues is the parameter ``QUEUES``, which may take any value
+from 48 to 64. It is chosen once, from the first synthesis at full size, as
+the value whose cell count comes nearest 50,000. ``QUEUES`` is set to TBD,
+and the first synthesis gave TBD cells (run synth-1).
+
+The main figures of the block are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Core clock                     800 MHz (``core_clk``)
+Management clock               100 MHz, asynchronous (``mgmt_clk``)
+Queues                         ``QUEUES``, 48 to 64
+Command buffer                 128 entries, shared
+Issue tags                     32
+vSID map                       2,048 entries
+vASID map                      1,024 entries
+Ingress to issue               8 cycles without contention
+Throughput                     1 command per cycle, all queues active
+Memories                       18 SRAM macros
+Cells                          about 50,000
+=============================  ==============================================
+
+============
+2 Interfaces
+============
+
+The ports, the command format, the registers and every ordering rule that
+can be seen at the ports are specified in the VCQ block interface. This
+section places the ports on the outline and gives their timing budgets.
+
+2.1 Edge assignment
+===================
+
+The edges follow the data flow. Commands enter at the west and leave at the
+east, completions and error events leave at the north toward the fabric,
+and the register port shares the south edge with the test, clock and reset
+pins. The assignment and the pin count of each edge are given below.
+
+=====  ===============================================  ====  ============
+Edge   Ports                                            Pins  Clock
+=====  ===============================================  ====  ============
+West   ``in_*``                                         136   core_clk
+East   ``iss_*``, ``ack_*``                             141   core_clk
+North  ``cpl_*``, ``err_*``                             109   core_clk
+South  ``reg_*``                                        81    mgmt_clk
+South  ``scan_en``, ``test_mode``, ``scan_*``           50    shift clock
+South  ``bist_start``, ``bist_done``, ``bist_fail``     3     static
+South  ``core_clk``, ``core_rst_n``, ``mgmt_clk``,      4     --
+       ``mgmt_rst_n``
+=====  ===============================================  ====  ============
+
+The block has 524 pins. The busiest edge is the east, with 141 pins on an
+edge of about 119 um, which is one pin in 0.84 um against a 48 nm track
+pitch on M4. Pin count therefore never sets the outline.
+
+2.2 Port budgets
+================
+
+Every external delay counts from the mean clock arrival at the block's
+registers. The internal budget below is the period less the external delay
+and the 37 ps setup uncertainty, and it has to hold the register's
+clock-to-output or setup time and the path to or from the pin.
+
+=====================  ========  ========  ========
+Ports                  Period    External  Internal
+=====================  ========  ========  ========
+``in_*``               1,250 ps  500 ps    713 ps
+``iss_*``, ``ack_*``   1,250 ps  625 ps    588 ps
+``cpl_*``, ``err_*``   1,250 ps  560 ps    653 ps
+``reg_*``              10 ns     4 ns      5,963 ps
+``scan_in``,           10 ns     5 ns      4,963 ps
+``scan_out``
+=====================  ========  ========  ========
+
+``core_rst_n``, ``mgmt_rst_n`` and ``bist_start`` are asynchronous and
+enter through two-stage synchronizers. ``test_mode`` and ``scan_en`` are
+held at the case values of each mode (section 7.2). The paths that cross
+between the clock domains are held to a maximum delay of 1.25 ns, one core
+period. The register-port address and data are sampled only after the
+request level has passed two synchronizer flops, and this bound lets them
+settle first.
+
+==========
+3 Pipeline
+==========
+
+3.1 Stages
+==========
+
+Each command passes seven stages of one cycle each. The table below gives
+the work of each stage and its budget for logic and wire. The budget is
+1,250 ps less the 37 ps uncertainty, less the macro's 50 ps setup or
+218 ps clock-to-output where a macro sits at one end of the stage, and less
+the 60 ps SRAM margin of section 4.4. The clock-to-output and setup of the
+flops still come out of it.
+
+=====  =====  ==============================================================  ========
+Cycle  Stage  Work                                                            Budget
+=====  =====  ==============================================================  ========
+1      IN     Ingress register, opcode decode, credit check on the            1,103 ps
+              registered queue number, queue-state read address at the pins
+2      WC     Owner record in, VMID force, window check, map index and        935 ps
+              bank select registered
+3      MR     Map address at the pins of the selected bank                    1,103 ps
+4      EC     Bank select of the read data, syndrome and single-bit           935 ps
+              correction registered
+5      BW     Rewrite and filter verdict, command-buffer write, list          1,103 ps
+              append, error event on a reject
+6      AR     Arbitration among queues with an eligible head, credit          1,103 ps
+              update, buffer read address at the pins
+7      IS     Buffer read data into the issue register, tag allocation,       935 ps
+              or hand-off of a sync to the tracker
+=====  =====  ==============================================================  ========
+
+The arbiter's own loop in AR is flop to flop and has the full 1,213 ps.
+Each lookup enables one map bank only.
+
+3.2 Latency
+===========
+
+The latency is counted from the ingress handshake to the issue handshake.
+A command accepted at the edge that ends cycle 0 is in IN during cycle 1
+and in IS during cycle 7, and it is loaded into the issue register at the
+edge that ends cycle 7. ``iss_valid`` is then high in cycle 8, and the
+earliest issue handshake is at the edge that ends cycle 8. Seven stages
+therefore give 8 cycles, which is the IOMMU's bound with no reserve (VCQ
+design review, DR-9). A stage that misses timing is restructured and never
+split into a ninth cycle.
+
+One cycle can be bought back if it is ever needed. The queue-state read
+address is then driven from ``in_queue`` at the pin, which leaves
+1,250 - 500 - 37 - 50 - 60 = 603 ps from the pin to the macro, and IN merges
+into WC.
+
+3.3 Throughput
+==============
+
+Every stage passes one command per cycle, and the block sustains one command
+per cycle from ingress to issue with all queues active. The only causes of
+a stall are listed below.
+
+* The command buffer has no free entry, or the queue of the command in IN
+  has no credit. The command waits in IN and ``in_ready`` is low from the
+  next cycle.
+* A table access through the register port takes one lookup slot, and
+  ``in_ready`` is low for that cycle only.
+* ``iss_ready`` is low or no tag is free, so AR pops nothing.
+* The unit is in reset, in its memory initialization or in a memory test,
+  or ``CTRL.EN`` is clear.
+
+``in_ready`` is a flop output and never depends on ``in_queue`` in the same
+cycle. Because it is registered, a one-entry skid register behind IN takes
+the command accepted in the cycle in which a stall begins, and no command is
+lost. A command of a stopped queue is accepted and dropped in BW, so a
+stopped queue never holds up the ingress of the others. A sync at the head
+of its queue takes the issue slot of its cycle and counts as a retired
+command.
+
+A queue out of credit holds the ingress of every queue, because its command
+waits in IN. With the fetch engine's usual order (section 3.4) this happens
+when a queue's commands pile up behind a sync that waits for an earlier
+sync of the same queue. That case is a known limitation, described in the
+VCQ integration notes.
+
+3.4 Credits and reservation
+===========================
+
+An accepted command reserves one buffer entry at once, and its queue's
+credit is charged in IN from the registered queue number. Both are released
+when the command leaves IS (issued, or handed to the tracker as a sync) or
+when BW drops or rejects it. The buffer count therefore includes every
+command in flight, and a queue never holds more entries than its limit
+(VCQ design review, DR-1).
+
+A credit is held from the acceptance edge of cycle 0 until release at IS in
+cycle 7, and the freed credit is counted in IN from cycle 8. One queue alone
+therefore needs 8 credits to run at one command per cycle, and every limit
+is at least 8 (``QCFG.CREDIT``, 8 to 128, 16 after reset). The limits may
+add up to more than the 128 entries. The fetch engine presents up to four
+commands (one 64-byte line) of one queue in turn, so in normal operation the
+buffer count is the only stall shared between queues (VCQ design review,
+DR-2).
+
+3.5 Buffer lists and the head bypass
+====================================
+
+Each queue keeps its buffer entries as a linked list, with the head, the
+tail and each entry's next pointer in flops, and a free list holds the
+unused entries. BW appends at the tail and AR pops at the head.
+
+When AR pops the only entry of a queue at the edge at which BW appends to
+that queue, the head is loaded with the appended entry and not with the
+stale next pointer of the popped one. This is the only bypass in the buffer
+(VCQ design review, DR-3).
+
+3.6 Sync bit
+============
+
+Each buffer entry has a sync bit in flops beside its next pointer. AR
+therefore sees whether a queue's head is a sync without reading the buffer,
+and treats a sync head as not eligible while the previous sync of the same
+queue is still pending (VCQ design review, DR-4). A sync counts as pending
+from the cycle in which AR grants it, so a second sync right behind it is
+not granted while the first is still in IS (Annex A, counterexample C1).
+Later commands of that queue stay behind the sync, and every other queue is
+served as usual.
+
+==========
+4 Memories
+==========
+
+4.1 Macros
+==========
+
+The 18 macros are the fake SRAMs of the ASAP7 platform. Each stands behind
+a wrapper that holds its memory-test collar and its scan bypass. The
+platform's register-file models do not have the ports of their LEF views,
+so the project provides its own behavioural model of each macro. The macros
+are listed below, with the area of each from its LEF.
+
+=====================  ======================  =====  ============  ========  ==================================
+Memory                 Macro                   Count  Size (um)     Area      Contents
+=====================  ======================  =====  ============  ========  ==================================
+vSID map               ``fakeram7_256x32``     8      8.36 x 42.0   4,213.4   2,048 entries: physical SID 20
+                       (1RW)                                                  bits, valid, 5 flags, 6 check bits
+vASID map              ``fakeram7_256x32``     4      (as above)    (above)   1,024 entries: physical ASID 16
+                       (1RW)                                                  bits, valid, 9 spare, 6 check bits
+Queue state            ``fakeregfile_64x64``   2      8.36 x 28.0   936.3     Owner records and progress
+                       (1R1W)                                                 records
+Completion records     ``fakeregfile_64x64``   2      (as above)    (above)   Address and data of each queue's
+                       (1R1W)                                                 pending sync
+Command buffer         ``fakeregfile_128x64``  2      8.36 x 33.6   561.8     Low and high halves of 128
+                       (1R1W)                                                 commands
+=====================  ======================  =====  ============  ========  ==================================
+
+The twelve 256x32 macros cover 12 x 8.36 x 42.0 = 4,213.4 um2, the four
+64x64 register files 4 x 8.36 x 28.0 = 936.3 um2 and the two 128x64 register
+files 2 x 8.36 x 33.6 = 561.8 um2. The macros therefore cover 5,711.6 um2,
+or 5,712 um2 rounded.
+
+4.2 Map protection and initialization
+=====================================
+
+Both maps use one (32,26) SEC-DED code, given bit by bit in the VCQ block
+interface, section 3.2. A single-bit error is corrected in EC and counted in
+``ECC_COUNT``. A double-bit error rejects the command with its own code.
+The all-zero word is a codeword whose valid flag is clear, so a zeroed entry
+rejects the command as unmapped.
+
+After a core reset ends, the memory-test controllers write zeros to every
+map entry, owner record and progress record. All macros are written in
+parallel, so this takes 256 cycles, set by the 256-word map banks. A zeroed
+owner record has its valid bit clear, and a command of that queue is
+rejected with ``OWNER_INVALID`` until the hypervisor writes the record.
+Ingress stays closed after the initialization until ``CTRL.EN`` is set
+(section 6.4).
+
+4.3 Per-queue state
+===================
+
+The queue-state macros hold what is read once per command. The owner record
+(VMID, windows and valid bit) is read in IN and used in WC. The progress
+record holds the error code and the index of the rejected command, and is
+written in BW on a reject. The state that every cycle needs for all queues
+at once stays in flops, as listed below.
+
+=========================  =========================================================
+State                      Use
+=========================  =========================================================
+Stop flag                  Set by a reject, cleared by a ``QCFG`` write
+Credit limit, occupancy    Credit check in IN, charge and release
+Weight, round-robin count  Arbitration in AR
+List head and tail         Append in BW, pop in AR
+Sync state                 Pending sync, checked in AR and in the tracker
+Command index              ``QINDEX``, advanced by every command that reaches BW
+=========================  =========================================================
+
+The command index is kept in flops because back-to-back commands of one
+queue each advance it, and a read-modify-write in a macro would need a
+second bypass.
+
+4.4 Completion records and SRAM paths
+=====================================
+
+A sync's completion address and data are taken from the buffer read in IS
+and written to its queue's completion record at the hand-off. A record is
+read no earlier than the cycle after it is written, and it is never
+overwritten before its completion write has been accepted, because a second
+sync of the same queue waits until then (section 5).
+
+Every functional path into or out of a macro keeps 60 ps of setup slack,
+because the macro models are abstract and their timing figures are
+estimates. The stage budgets of section 3.1 already leave this margin out,
+and the figures that rest on the macro models are estimates too.
+
+===============
+5 Sync ordering
+===============
+
+A sync completes only after every earlier command of its queue has been
+acknowledged. Tags are allocated at issue, and the invalidation pipeline may
+acknowledge them in any order. When a sync reaches the head of its queue
+and is handed to the tracker, the tracker marks every tag that its queue
+has outstanding, stores the completion record, and makes the sync complete
+once none of the marked tags is outstanding. Later commands of the same
+queue issue while the sync waits.
+
+A sync stays pending until its completion write has been accepted
+(``cpl_valid`` and ``cpl_ready``), and a second sync of the same queue waits
+at the head until then. Completions leave one per cycle, in the order in
+which their syncs became complete. An acknowledgement of a tag that is not
+outstanding is ignored and counted in ``STRAY_ACK``. The exact rules at the
+ports are given in the VCQ block interface, section 5.3.
+
+This ordering is the main protocol of the block, and it is model-checked
+before the tracker's RTL is written. The models, what they check, what
+they leave out and the decisions they forced are described in Annex A.
+
+=================================
+6 Errors, resets and mode changes
+=================================
+
+6.1 Rejections and stopped queues
+=================================
+
+A command is rejected in BW, for the first reason that applies, in the order
+and with the codes of the VCQ block interface, section 4. A reject posts a
+one-cycle error event in the cycle after BW, records the code and the
+command's index in the progress record, sets the queue's stop flag and
+releases the command's entry and credit. At most one command reaches BW per
+cycle, so the event needs no ready.
+
+Later commands of a stopped queue, syncs included, are accepted and dropped
+in BW without an event. Commands of that queue that entered the buffer
+before the reject issue normally, and a sync that was already pending
+completes. The hypervisor restarts the queue with the sequence of the VCQ
+block interface, section 4.1, which rewinds the fetch engine to the recorded
+``ERR_INDEX`` before ``STOP`` is cleared, so no sync can complete past a
+dropped command.
+
+6.2 Core reset
+==============
+
+Each clock domain has its own active-low reset. Apart from the reset
+synchronizers, every flop uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. ``core_rst_n`` is asserted asynchronously
+into a two-stage synchronizer of asynchronous-reset flops, and the
+synchronizer's output passes two more ordinary ``core_clk`` flops. The last of these drives every synchronous
+reset of the core domain and gates ``in_ready``, ``iss_valid``,
+``cpl_valid`` and ``err_valid``. The port outputs therefore change only
+after a clock edge, on timed paths. The sequence is given below, with edges
+counted from the assertion or the release of ``core_rst_n``.
+
+=====  =============================================  ==============================================
+Edge   After assertion                                After release
+=====  =============================================  ==============================================
+0      Synchronizer output falls at once              --
+1      First extra flop low                           First synchronizer stage high
+2      Last flop low, port outputs gated after it     Synchronizer output high
+3      Synchronous flops cleared                      First extra flop high
+4      --                                             Last flop high, logic runs from edge 5
+=====  =============================================  ==============================================
+
+A port can still transfer at edges 1 and 2 after assertion, while the logic
+behind it runs normally, and never at edge 3 or later. ``core_clk`` must
+therefore run while ``core_rst_n`` is asserted, and the reset must span at
+least three rising edges of ``core_clk``.
+
+A core reset clears all queue state, tags, pending syncs, counters and
+registers, and every command and sync in the block is lost. It must be
+asserted together with the resets of the queue-fetch engine and the
+invalidation pipeline of the same root-complex group, because a tag that the
+pipeline still holds would otherwise complete a later sync early. The memory
+initialization of section 4.2 follows the release.
+
+6.3 Management reset and the register-port crossing
+===================================================
+
+``mgmt_rst_n`` passes the same chain of a two-stage synchronizer and two
+more flops, clocked by ``mgmt_clk``. The last flop drives the management
+side's synchronous resets and gates ``reg_ack``, so ``reg_ack`` falls only
+after a ``mgmt_clk`` edge.
+
+The register port carries its four-phase levels, not toggles, across the
+domains. The request level is synchronized into the core domain and
+the acknowledge level back, and every register lives in the core domain.
+Each reset clears only its own side's level. The core serves a synchronized
+request only while its own acknowledge is low and its initialization has
+ended, and the management side raises a request only after the synchronized
+acknowledge has fallen. The cases of a reset of one domain alone are listed
+below.
+
+============================  ===========================================================
+Reset                         Effect on the register port
+============================  ===========================================================
+Core reset alone              The request stays held and is served after the
+                              initialization. A write in flight can be performed
+                              twice (VCQ block interface, section 6.4).
+Management reset alone        The request level falls, the core finishes an access it
+                              has begun and lowers its acknowledge. Command flow goes on.
+============================  ===========================================================
+
+6.4 Ingress enable
+==================
+
+``in_ready`` stays low after every initialization, after a core reset and
+after a memory test alike, until the hypervisor writes ``CTRL.EN`` with 1.
+The hypervisor rewrites the maps, the owner records and the queue settings
+before it sets ``CTRL.EN``. Until an owner record is written, its valid bit
+is clear and every command of that queue is rejected with
+``OWNER_INVALID``, so no command can issue with VMID 0 from a zeroed record.
+
+6.5 Memory test start
+=====================
+
+A memory test is started by a write of 1 to ``CTRL`` bit 1 or by a rising
+level on ``bist_start``. The start first quiesces the unit. ``CTRL.EN`` is
+cleared and ``in_ready`` falls, and the controllers wait until the buffer is
+empty, no tag is outstanding and no sync is pending (``STATUS.IDLE``).
+Every command accepted before the start therefore issues intact. The March
+test then runs, and it ends with every word zero, which is the
+initialization of section 4.2. Ingress opens again only when ``CTRL.EN`` is
+set (section 6.4). A table access during the test is held without an
+acknowledge until the test has ended.
+
+========================
+7 Clocks, modes and test
+========================
+
+7.1 Clocks
+==========
+
+The two clocks are asynchronous to each other. Their crossings are the
+register-port levels with the address and data that they qualify, the
+``bist_start`` synchronizer and the two reset chains. The clocks are listed
+below.
+
+============  ============  ========  ===================  ==================
+Clock         Port          Period    Setup uncertainty    Hold uncertainty
+============  ============  ========  ===================  ==================
+``core_clk``  ``core_clk``  1.25 ns   37 ps                8 ps
+``mgmt_clk``  ``mgmt_clk``  10 ns     37 ps                8 ps
+============  ============  ========  ===================  ==================
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C), and hold at the slow
+and the fast corners.
+
+7.2 Modes
+=========
+
+Each mode has its own SDC, named after the mode. The clock names are the
+same in every mode, and only the periods and the case values change, as the
+table below gives.
+
+===========  =============  ===========  ============  ================  ===============================================
+Mode         ``test_mode``  ``scan_en``  ``core_clk``  ``mgmt_clk``      Timed paths
+===========  =============  ===========  ============  ================  ===============================================
+``func``     0              0            1.25 ns       10 ns             Functional and memory-test paths
+``shift``    1              1            10 ns         10 ns, same edge  Scan chains, scan ports 5 ns
+``capture``  1              0            1.25 ns       10 ns             Functional paths through the collars' scan
+                                                                         bypass
+``bist``     0              0            1.25 ns       10 ns             Memory-test controllers and collars, collar
+                                                                         select held at memory test
+===========  =============  ===========  ============  ================  ===============================================
+
+7.3 Scan
+========
+
+The block has full scan in 24 chains. The longest and the shortest chain
+differ by at most 2% of the longest. At about 7,300 flops a chain holds
+about 305 flops, so a 2% spread is about six flops, and loading the chains
+at 100 MHz takes about 3 us.
+
+Synthesis maps every flop to DFFHQN, which has a scan twin. An odb script
+swaps the flops to SDFH after the floorplan, and the chains are stitched by
+location after global placement, because the flow's own scan replacement
+fails on ASAP7. Where a chain passes from one clock domain to the other it
+takes a lockup latch. The two stages of each reset synchronizer stay off the
+chains, and every other flop is on one. No chain ends on a synchronizer's
+first stage.
+
+In ``test_mode`` the read data of each macro is replaced by scan flops in
+its collar, and scan flops observe the macro's inputs. The bypass
+multiplexer therefore sits in the functional read path, inside the SRAM
+path budget of section 4.4.
+
+7.4 Clock gates
+===============
+
+Clock gates are ASAP7 integrated clock gates (ICG) behind a wrapper. Their
+``SE`` pin is tied to ``scan_en``, so every gated flop shifts.
+
+7.5 Memory test
+===============
+
+Memory test (BIST) runs March C- (10N) at 800 MHz on every macro. The two
+controllers and their macros are listed below.
+
+==========  ==============================================  ======  ===========
+Controller  Macros                                          Count   Cycles
+==========  ==============================================  ======  ===========
+A           vSID map banks 0 to 7, vASID map banks 0 to 3   12      2,560
+B           Queue state, command buffer, completion         6       1,280
+            records
+==========  ==============================================  ======  ===========
+
+Each controller broadcasts operation, address and data through one register
+stage at each collar. The collar compares the read data locally and keeps a
+sticky fail bit. The cycle counts are 10 operations on each word of the
+deepest macro, so a test takes about 3.2 us. The 18 fail bits and a done
+bit are read in the ``BIST`` register, and ``bist_done`` and ``bist_fail``
+summarize them. A routed-netlist simulation in ``bist`` mode must pass on
+all 18 macros.
+
+===========
+8 Floorplan
+===========
+
+8.1 Outline
+===========
+
+The outline is a rectangle, 1.6 times as wide east to west as it is high,
+sized for 52% starting utilization of cells and macros over the core.
+Starting utilization counts the netlist that enters placement, after the
+scan swap, in which each flop grows from 0.2916 um2 (DFFHQNx1) to
+0.3645 um2 (SDFHx1). The table below derives the core from the planning
+estimates, and from the netlist before the swap for comparison.
+
+===================================  ===============  ===============
+Item                                 Scan-swapped     Before swap
+===================================  ===============  ===============
+Macros                               5,712 um2        5,712 um2
+Cells after synthesis (estimate)     5,500 um2        5,500 um2
+Scan swap, 7,300 x 0.0729 um2        532 um2          --
+Cells and macros                     11,744 um2       11,212 um2
+Core area at 52%                     22,584 um2       21,561 um2
+Core width, sqrt(1.6 x area)         190.1 um         185.7 um
+Core height, width / 1.6             118.8 um         116.1 um
+===================================  ===============  ===============
+
+An outline sized before the swap reaches 11,744 / 21,561 = 54.5% once the
+flops are swapped, which is why the swapped netlist sets it (VCQ design
+review, DR-11). The outline is TBD x TBD um (core), derived in the same way
+from the cell area of the scan-swapped netlist of run synth-1, TBD um2.
+
+8.2 Macro placement
+===================
+
+The macros sit against the north and south edges, upright as their LEF views
+draw them. Their signal pins are on the left edge only, on M4. They are
+placed in back-to-back pairs, R0 beside MY, so that both pin edges of a pair
+face a channel of standard cells and never the outline or a neighbour. The
+abutting backs leave no gap, and halos cover every gap between macros, so
+no sliver of rows remains. The first arrangement is given below, from west
+to east.
+
+=====  ========================================================================
+Edge   Macros, west to east
+=====  ========================================================================
+North  Queue-state pair, vSID banks 0 to 3, vASID banks 0 and 1,
+       completion-record pair
+South  vSID banks 4 to 7, vASID banks 2 and 3, command-buffer pair
+=====  ========================================================================
+
+The north row holds 10 macros (83.6 um of width) and the south row 8
+(66.9 um), well inside the core width, and the two rows of 42 um leave a band
+of about 35 um between them at the planned height. The macros obstruct M1 to
+M4 only, so M5 to M7 pass over them.
+
+8.3 Logic placement
+===================
+
+The intake and window check sit at the west, between the queue-state pair
+and the ingress pins. The translation, correction and rewrite logic fills
+the band between the two map rows, and the buffer, arbiter and issue logic
+sit at the east. The sync tracker lies under the completion-record pair near
+the north-east corner. The register port and the two memory-test
+controllers lie at the south centre, where the south pins leave a gap in the
+macro row. Each collar sits in the channel at its macro's pins.
+
+8.4 Power grid and IR drop
+==========================
+
+Signals route on M1 to M7. The power grid is built in the layers below.
+
+======  ==================================================================
+Layers  Use
+======  ==================================================================
+M1, M2  Standard-cell rails
+M5, M6  Straps over the core, which also join the macros' M4 supply pins
+M8, M9  Mesh that carries the block's supply pins
+======  ==================================================================
+
+The static drop is computed with the supply fed at the chip's bump sites
+over the block. The bumps are taken on a 50 um pitch, and the VSS bumps are
+offset from the VDD bumps by half a pitch in both directions. VDD bumps sit
+at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
+core's lower-left corner, and each site inside the core feeds the nearest
+M9 strap of its own rail. The offset follows the usual alternating bump
+array of a flip-chip, and it keeps every point inside the array within
+35 um (half the diagonal of a 50 um cell) of a bump of each rail. On the
+planned core this gives eight VDD and six VSS sites.
+
+Each rail stays within 2% of the supply, with 1.2 mW on each single-port
+macro and 1.8 mW on each 1R1W macro (estimates), or 25.2 mW of macro power
+in all. The block is one level, so the whole 2% is its own.
+
+8.5 Clock tree
+==============
+
+The ``core_clk`` tree is one balanced tree from the pin at the south centre
+to every flop and to the 24 macro clock pins (``clk`` on each 256x32 macro,
+``rclk`` and ``wclk`` on each register file). Insertion delay is at most
+350 ps and skew within 80 ps, at flops and macro clock pins alike, which
+matches the fetch engine and the invalidation pipeline on the same root.
+
+Each macro clock pin is 25 fF, about the load of fifty flop clock pins
+(0.54 fF each). Left to itself, the tree builder puts the macros on a tree
+of their own that arrives early. Pins hung instead on leaves sized without
+them arrive 33 to 65 ps late, and the hold need at the macro inputs then
+grows to about 128 ps. The macro pins are therefore balanced into the
+register tree, each on a leaf buffer sized for its load (VCQ design review,
+DR-10). The clock script checks all 24 macro pins. ``mgmt_clk`` has its own
+small tree in the south.
+
+8.6 Hold room at macro inputs
+=============================
+
+Every macro input needs 50 ps of hold at every corner, from the macro
+models. The block has 1,360 macro inputs, as counted below.
+
+=======================  =====  ==============================================  =====
+Macro                    Count  Inputs                                          Total
+=======================  =====  ==============================================  =====
+``fakeram7_256x32``      12     8 address, 32 data, ``ce_in``, ``we_in``        504
+``fakeregfile_64x64``    4      2 x 6 address, 64 data, 64 mask, 2 enables      568
+``fakeregfile_128x64``   2      2 x 7 address, 64 data, 64 mask, 2 enables      288
+=======================  =====  ==============================================  =====
+
+A delay cell (HB1xp67) gives about 12 ps at the fast corner, and each
+channel leaves room for five of them on every macro input that it serves. That is
+1,360 x 5 x 0.0583 = 397 um2, or 1.8% of the core.
+
+================
+9 Implementation
+================
+
+The flow is the installed OpenROAD flow scripts, driven by the project's
+Makefile, with the project's Tcl files (setup, floorplan, power grid, clock,
+scan and ECO) as the flow's hooks. The stages and their main settings are
+listed below.
+
+================  ============================================================================
+Stage             Settings
+================  ============================================================================
+Synthesis         Empty adder map, ``-noabc``, LVT, RVT and SLVT libraries with LVT first,
+                  DFFHQx4 excluded
+Floorplan         Outline of section 8.1, macros and pins by query, halos, scan swap to SDFH
+Power grid        Layers of section 8.4
+Placement         Global placement, scan stitching by location, detailed placement
+Clock tree        Macro clock pins balanced into the register tree
+Routing           M1 to M7 for signals
+ECO               Scripts on the frozen database
+================  ============================================================================
+
+Flops and clock buffers come out LVT because the LVT libraries are read
+first. SLVT is held to at most 35% of cells. DFFHQx4 is excluded so that
+every flop maps to DFFHQN, which has a scan twin.
+
+The project's own scripts measure what the sign-off command does not: the
+scan shift simulation of every chain on the final netlist, the memory-test
+simulation of the routed netlist, a four-state simulation after reset, clock
+insertion and skew, the SRAM path slack, the SLVT share, utilization,
+outline ratio, pin sides, macro orientation, chain balance and routing
+layers.
+
+==========
+10 Budgets
+==========
+
+The main budgets and the check that holds each are listed below.
+
+=============================  ==================================  ===============================================
+Budget                         Figure                              Checked by
+=============================  ==================================  ===============================================
+Ingress to issue               8 cycles, no reserve                Testbench run ``+test=latency``
+                                                                   (``bench_max_uncontended_latency_cycles``)
+Throughput                     1.000 command per cycle             Testbench run ``+test=workload``
+                                                                   (``bench_cmds_per_cycle``)
+Setup and hold                 0 ps slack, 5% OCV, 37 ps and 8 ps  Sign-off timing
+Port budgets                   Section 2.2                         Sign-off timing
+Crossings                      1.25 ns maximum delay               Sign-off timing
+SRAM paths                     60 ps setup slack                   Own SRAM path script
+Clock                          350 ps insertion, 80 ps skew        Clock script on the post-CTS and routed
+                                                                   databases
+Static IR drop                 2% per rail                         Sign-off ir
+SLVT                           35% of cells                        Own cell script
+Scan                           24 chains within 2%                 Own chain script, scan shift simulation
+Memory test                    18 macros pass                      Memory-test simulation of the routed netlist
+Outline                        1.6:1, 52% after the scan swap      Floorplan check in CI
+Macro input hold               50 ps at every corner               Sign-off timing
+Cells                          about 50,000                        Run synth-1, ``QUEUES`` set from it
+=============================  ==================================  ===============================================
+
+.. include:: sync_model.rst
