@@ -242,8 +242,11 @@ A head is eligible unless it is a sync and the queue's previous sync is
 still pending. A popped entry goes to the issue register. A command
 allocates a free tag, any of the 32, and is offered on ``iss_*``. A sync
 is handed to the tracker instead and takes the issue slot of that cycle.
-Without a free tag, or while the issue register holds a command that the
-invalidation pipeline has not taken, no entry is popped.
+The issue register has a one-entry skid, so that ``iss_ready`` does not
+reach the arbiter. A command's tag is allocated, and is outstanding, from
+the cycle in which it enters either of them. Without a free tag, or while
+the issue register and its skid both hold commands that the invalidation
+pipeline has not taken, no entry is popped.
 
 Without contention, a command accepted at the rising edge that ends cycle
 0 is offered with ``iss_valid`` high from the edge that ends cycle 7, and
@@ -292,7 +295,7 @@ Register access during a core reset                   Held without acknowledge, 
 Register access during a management reset             Dropped; the core lowers its acknowledge level
 Memory test start during traffic                      The unit quiesces first (section 7); no accepted command is lost
 Table access during a memory test                     Held without acknowledge until the test has ended
-Reject and ``QCFG`` write, same queue and cycle       The write is applied after the reject, so its ``STOP`` value stands
+Reject and ``QCFG`` write, same queue and cycle       The queue is stopped; the write's other fields take effect
 Two completions ready in one cycle                    Order in which they became complete; one leaves per cycle
 ====================================================  ======================================================================
 
@@ -348,7 +351,8 @@ no sync is pending.
 ----------------
 
 A write of ``TBL_CMD`` performs one access to the table and index in
-``TBL_ADDR``. The acknowledge of that write is raised only when the access
+``TBL_ADDR``. An index beyond the table's size ignores a write and reads
+zero. The acknowledge of that write is raised only when the access
 has taken place, so the next access sees its result. A read leaves the
 entry in ``TBL_LO`` and ``TBL_HI``.
 
