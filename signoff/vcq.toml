@@ -1,0 +1,121 @@
+# ------------------------------------------------------------------
+# vcq.toml    Sign-off configuration of the VCQ block
+# ------------------------------------------------------------------
+
+include  = "signoff/vcq.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/vcq/base/1_synth.v"
+odb   = "build/flow/results/asap7/vcq/base/6_final.odb"
+gds   = "build/flow/results/asap7/vcq/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Ports the specification leaves to the implementation
+# ------------------------------------------------------------------
+
+# Clocks, resets and the memory test pin are driven like the other inputs
+[[timing.port]]
+name   = ["core_clk", "mgmt_clk", "core_rst_n", "mgmt_rst_n", "bist_start"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Static memory test results
+[[timing.port]]
+name      = ["bist_done", "bist_fail"]
+load_ff   = 10
+
+# Functional ports keep their budgets in the shift mode
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["iss_*", "ack_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["cpl_*", "err_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan pins keep their shift budget outside the shift mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
