@@ -39,7 +39,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 export FLOW_HOME
 
 .PHONY: all synth floorplan gplace place cts route final ci-flow model \
-        check-floorplan check-flow test-checks clean-flow
+        check-floorplan check-flow test-checks picture clean-flow
 
 all: place
 
@@ -80,6 +80,14 @@ check-floorplan:
 # The floorplan check must refuse a database with a flipped macro.
 test-checks:
 	ORFS="$(ORFS)" $(PROJECT)/tests/check_floorplan_flipped.sh $(CHECK_DB)
+
+# Picture of the placed block for runs/ and the README
+picture:
+	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_RECTS=$(FLOW_WORK)/place.rects \
+	  openroad -no_init -exit $(PROJECT)/scripts/layout_picture.tcl
+	klayout -zz -rd rects=$(FLOW_WORK)/place.rects -rd png=$(PROJECT)/runs/place.png \
+	  -r $(PROJECT)/scripts/layout_picture.py
+	rm -f $(PROJECT)/runs/place.png.gds
 
 ci-flow: gplace
 	$(MAKE) --no-print-directory check-flow

@@ -1,0 +1,119 @@
+# ==================================================================
+# config.mk    Flow settings of the vcq block
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = vcq
+export DESIGN_NICKNAME = vcq
+
+# The package goes first so that every unit sees its types.
+export VERILOG_FILES = $(PROJECT)/rtl/vcq_pkg.sv \
+                       $(filter-out %/vcq_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
+export SDC_FILE      = $(FLOW_SDC)
+
+# SDC_FILE is unset by the clock tree stage, which reads the SDC again.
+export FLOW_SDC_PATH = $(FLOW_SDC)
+
+export FLOW_TCL = $(PROJECT)/flow/tcl
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+MACRO_NAMES = fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The register files ship no GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------
+
+# LVT first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner. The macros have typical views only,
+# so the same view stands in both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# Per-queue tables stay in flops and must not be refused as memories.
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The outline is derived from the scan-swapped cell area in outline.tcl.
+export CORE_ASPECT_WIDTH  = 1.6
+export CORE_UTIL_TARGET   = 0.52
+export CORE_MARGIN_UM     = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_TCL)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_TCL)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/floorplan.tcl
+export PDN_TCL             = $(FLOW_TCL)/pdn.tcl
+
+# Keep-out around every macro, in um: the pin side, the back and the
+# ends. The back halo is zero because pairs abut.
+export MACRO_HALO_PIN  = 1.08
+export MACRO_HALO_END  = 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Signals on M2 to M7, supply on M8 and M9.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.56
+
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_TCL)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_TCL)/supply.tcl
+export POST_RESIZE_TCL               = $(FLOW_TCL)/supply.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_TCL)/place_repair.tcl
+
+export TNS_END_PERCENT   = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.02
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Timing repair after the tree runs in clock.tcl, once the SDC has
+# been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_TCL)/clock.tcl
+export POST_CTS_TCL           = $(FLOW_TCL)/clock_repair.tcl
+
+# ------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/layer_rc.tcl

@@ -1,0 +1,226 @@
+# ==================================================================
+# setup.tcl    Shared floorplan and scan facts of the vcq block
+# ==================================================================
+
+namespace eval vcq {
+
+  # ----------------------------------------------------------------
+  # Macro rows
+  # ----------------------------------------------------------------
+
+  # Back-to-back pairs from west to east. The first wrapper of a pair
+  # is placed R0 with its pins facing west, the second MY facing east.
+  # The empty entry on the south row is the gap left for the register
+  # port, the memory-test controllers and the south pins.
+  variable north_pairs {
+    {u_qstate_owner u_qstate_progress}
+    {u_vsid_bank0   u_vsid_bank1}
+    {u_vsid_bank2   u_vsid_bank3}
+    {u_vasid_bank0  u_vasid_bank1}
+    {u_cpl_addr     u_cpl_data}
+  }
+  variable south_pairs {
+    {u_vsid_bank4   u_vsid_bank5}
+    {u_vsid_bank6   u_vsid_bank7}
+    {}
+    {u_vasid_bank2  u_vasid_bank3}
+    {u_cmdbuf_lo    u_cmdbuf_hi}
+  }
+
+  # Narrowest channel between pairs: five hold buffers on each macro
+  # input and the collar logic need about 12 um beside a 42 um macro.
+  variable min_channel 12.0
+
+  # ----------------------------------------------------------------
+  # Pins
+  # ----------------------------------------------------------------
+
+  variable pin_sides {
+    west  {in_*}
+    east  {iss_* ack_*}
+    north {cpl_* err_*}
+    south {reg_* scan_* bist_* test_mode core_clk core_rst_n mgmt_clk mgmt_rst_n}
+  }
+
+  # ----------------------------------------------------------------
+  # Scan
+  # ----------------------------------------------------------------
+
+  variable scan_chains   24
+  variable scan_balance  0.02
+  variable scan_lockup   DLLx1_ASAP7_75t_L
+  variable scan_enable   scan_en
+  variable scan_domain   core_clk
+  variable asynchronous_ports {bist_start core_rst_n mgmt_rst_n}
+
+  # Flops that are mapped to a scan twin of the same drive
+  variable scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+  }
+
+  # ----------------------------------------------------------------
+  # Pipeline stages
+  # ----------------------------------------------------------------
+
+  # Stage of the endpoints in each unit, for the timing reports. The
+  # memory wrappers hold the macros, their collars and scan bypass.
+  variable unit_stage {
+    u_intake          IN/WC
+    u_queue_state     IN/WC
+    u_qstate_owner    WC
+    u_qstate_progress WC
+    u_translate       MR/EC
+    u_vsid_bank0      MR
+    u_vsid_bank1      MR
+    u_vsid_bank2      MR
+    u_vsid_bank3      MR
+    u_vsid_bank4      MR
+    u_vsid_bank5      MR
+    u_vsid_bank6      MR
+    u_vsid_bank7      MR
+    u_vasid_bank0     MR
+    u_vasid_bank1     MR
+    u_vasid_bank2     MR
+    u_vasid_bank3     MR
+    u_rewrite         BW
+    u_cmdbuf          BW/AR
+    u_cmdbuf_lo       BW/IS
+    u_cmdbuf_hi       BW/IS
+    u_arbiter         AR
+    u_issue           IS
+    u_sync_tracker    sync
+    u_completion      sync
+    u_cpl_addr        sync
+    u_cpl_data        sync
+    u_regs            regs
+    u_regport         regs
+    u_core_reset      reset
+    u_mgmt_reset      reset
+  }
+
+  # ----------------------------------------------------------------
+  # Lookups
+  # ----------------------------------------------------------------
+
+  # The macro inside a memory wrapper, whatever generate blocks and
+  # separators flattening left in its name
+  proc macro_of { wrapper } {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [[$inst getMaster] isBlock] &&
+           [regexp "^${wrapper}\[./\](.*\[./\])?u_macro\$" [$inst getName]] } {
+        return $inst
+      }
+    }
+    utl::error FLW 901 "No macro found in wrapper $wrapper"
+  }
+
+  proc all_wrappers { } {
+    variable north_pairs
+    variable south_pairs
+    return [concat {*}$north_pairs {*}$south_pairs]
+  }
+
+  proc um { dbu } {
+    return [expr { double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+  }
+
+  proc dbu { um } {
+    return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  }
+
+  # ----------------------------------------------------------------
+  # Tracing
+  # ----------------------------------------------------------------
+
+  proc driver_of { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc single_input { inst } {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] == 1 } {
+      return [lindex $inputs 0]
+    }
+    return NULL
+  }
+
+  # Clock port behind a clock pin, through buffers, inverters and clock
+  # gates.
+  proc clock_port { net } {
+    for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver [vcq::driver_of $net]
+      if { $driver == "NULL" } {
+        return ""
+      }
+      set inst [$driver getInst]
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set input [$inst findITerm CLK]
+      } else {
+        set input [vcq::single_input $inst]
+      }
+      if { $input == "NULL" } {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # Where a flop's D comes from, through buffers and inverters: a port
+  # name, the clock port of a register, or empty for logic.
+  proc data_source { inst } {
+    set net [[$inst findITerm D] getNet]
+    for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
+      foreach bterm [$net getBTerms] {
+        return "port [$bterm getName]"
+      }
+      set driver [vcq::driver_of $net]
+      if { $driver == "NULL" } {
+        return ""
+      }
+      set source [$driver getInst]
+      set clock [$source findITerm CLK]
+      if { $clock != "NULL" } {
+        return "clock [vcq::clock_port [$clock getNet]]"
+      }
+      set input [vcq::single_input $source]
+      if { $input == "NULL" } {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # A synchronizer's first stage takes D straight from another clock
+  # domain or from an asynchronous port. No chain may end on one, since
+  # the scan output would then be timed from a crossing.
+  proc is_first_stage { inst } {
+    variable asynchronous_ports
+    set domain [vcq::clock_port [[$inst findITerm CLK] getNet]]
+    lassign [vcq::data_source $inst] kind source
+    return [expr { ($kind == "port" && $source in $asynchronous_ports) ||
+                   ($kind == "clock" && $source != $domain) }]
+  }
+}
