@@ -15,10 +15,10 @@ CHECKS_SYNTH = $(firstword $(wildcard $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/
 
 CHECKS_FAULTS = fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
 
-.PHONY: checks check-models check-vt check-xprop check-bist check-scan \
+.PHONY: checks check-models check-vt check-xprop check-bist check-scan check-scan-ports \
         check-clock check-sram check-scripts-fail
 
-checks: check-vt check-xprop check-bist check-scan check-clock check-sram
+checks: check-vt check-xprop check-bist check-scan check-scan-ports check-clock check-sram
 
 # ------------------------------------------------------------------
 # Cell models
@@ -57,6 +57,15 @@ check-bist: $(CHECKS_MODELS)/cells.v
 check-scan: DB ?= $(CHECKS_DB)
 check-scan: $(CHECKS_MODELS)/cells.v
 	$(CHECKS_BIN)/scan_check.sh $(DB) $(CHECKS_WORK)/scan/$(basename $(notdir $(DB))) $(CHECKS_MODELS)
+
+# The proof behind the scan pins' multicycle window outside shift
+CHECKS_SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+check-scan-ports: DB ?= $(CHECKS_DB)
+check-scan-ports:
+	CHECK_DB=$(DB) CHECK_LIB=$(CHECKS_SEQ_LIB) \
+	  $(CHECKS_BIN)/openroad_check.sh SCANPORTS \
+	  $(CHECKS_WORK)/scan_ports/$(basename $(notdir $(DB))).log $(CHECKS_BIN)/scan_ports.tcl
 
 # One openroad session for each corner
 check-clock: DB ?= $(CHECKS_DB)
@@ -111,3 +120,8 @@ check-scripts-fail: $(CHECKS_MODELS)/cells.v
 	  $(CHECKS_BIN)/scan_check.sh $(CHECKS_FAIL)/scan_stuck.odb $(CHECKS_FAIL)/scan $(CHECKS_MODELS)
 	$(CHECKS_EXPECT) 'CHAINS FAIL chain 0 ends in .* no stitched chains' \
 	  $(CHECKS_BIN)/scan_check.sh $(FLOW_RESULTS)/2_floorplan.odb $(CHECKS_FAIL)/scan_unstitched $(CHECKS_MODELS)
+	CHECK_DB=$(DB) CHECK_BAD_DB=$(CHECKS_FAIL)/scan_port.odb \
+	  openroad -no_init -no_splash -exit $(CHECKS_CASES)/scan_port_to_data.tcl > $(CHECKS_FAIL)/scan_port.log 2>&1
+	$(CHECKS_EXPECT) 'SCANPORTS FAIL chain 3: scan_in also reaches' \
+	  env CHECK_DB=$(CHECKS_FAIL)/scan_port.odb CHECK_LIB=$(CHECKS_SEQ_LIB) \
+	  $(CHECKS_BIN)/openroad_check.sh SCANPORTS $(CHECKS_FAIL)/scan_port_check.log $(CHECKS_BIN)/scan_ports.tcl

@@ -8,8 +8,10 @@ set scan_outputs [get_ports scan_out*]
 # ------------------------------------------------------------------
 # Shift window
 # ------------------------------------------------------------------
-# Scan data moves only at the 10 ns shift period, which is eight core
-# cycles, so the scan pins get that window while core_clk runs at 1.25 ns
+# Outside the shift mode scan_en is held low, scan_in reaches only SI
+# pins of scan flops, which then ignore SI, and scan_out is read only by
+# the tester while it shifts at 10 ns, eight core cycles. The check
+# scripts/checks/scan_ports.tcl proves the first three on the layout.
 set_multicycle_path 8 -setup -start -from $scan_inputs
 # Hold stays at the launch edge of the same window
 set_multicycle_path 7 -hold  -start -from $scan_inputs
