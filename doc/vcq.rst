@@ -29,8 +29,10 @@ per root-complex group.
 
 The number of queues is the parameter ``QUEUES``, which may take any value
 from 48 to 64. It is chosen once, from the first synthesis at full size, as
-the value whose cell count comes nearest 50,000. ``QUEUES`` is set to TBD,
-and the first synthesis gave TBD cells (run synth-1).
+the value whose cell count comes nearest 50,000. The first synthesis of
+the full RTL gave 50,085 cells at 64 queues (run r01), and the RTL placed
+in run r04 gives 49,034. Every value below 64 gives fewer cells (about
+42,100 at 48), so ``QUEUES`` is set to 64.
 
 The main figures of the block are listed below.
 
@@ -570,8 +572,13 @@ Core height, width / 1.6             118.8 um         116.1 um
 
 An outline sized before the swap reaches 11,744 / 21,561 = 54.5% once the
 flops are swapped, which is why the swapped netlist sets it (VCQ design
-review, DR-11). The outline is TBD x TBD um (core), derived in the same way
-from the cell area of the scan-swapped netlist of run synth-1, TBD um2.
+review, DR-11). The outline is derived in the same way
+from the netlist of run r04, whose 7,706 flops counted as SDFHx1 give
+6,832.4 um2 of cells. With the macros that is 12,544 um2, and at 52% a
+core of 196.344 x 122.850 um (ratio 1.598, since the height is a whole
+number of rows and the width of sites) inside a die of 200.664 x
+127.170 um. Utilization after the swap is 52.08%, and the tap cells add
+0.52%.
 
 8.2 Macro placement
 ===================
