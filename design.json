@@ -55,7 +55,10 @@
     "top": "vcq_tb",
     "files": [
       "model/vcq_ref_pkg.sv",
-      "tb/vcq_tb_pkg.sv",
+      "tb/vcq_bench_pkg.sv",
+      "tb/vcq_tb_fetch.sv",
+      "tb/vcq_tb_host.sv",
+      "tb/vcq_tb_pipeline.sv",
       "tb/vcq_tb.sv"
     ],
     "inc": [],
@@ -63,8 +66,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2"
-    ]
+      "+test=latency +seed=2",
+      "+test=errors +seed=3",
+      "+test=syncs +seed=4",
+      "+test=resets +seed=5",
+      "+test=regport +seed=6",
+      "+test=bist +seed=7",
+      "+test=buffer +seed=8",
+      "+test=neighbour +seed=9",
+      "+test=scenarios +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/vcq.rst",
   "model": "model/vcq_ref_pkg.sv",

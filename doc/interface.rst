@@ -222,11 +222,16 @@ while the command buffer or the credit of the queue in the intake stage is
 exhausted. A command accepted in the cycle in which a stall begins is held
 in a one-entry skid register and is never lost.
 
-Every accepted command reserves a buffer entry and one credit of its
-queue. Both are released when the command issues, when the sync hand-off
-takes it, or when the rewrite stage drops or rejects it. A queue never
-holds more entries than its ``CREDIT`` limit, and the buffer never more
-than 128.
+A command reserves a buffer entry and one credit of its queue as it
+leaves the intake stage, one cycle after acceptance, and waits there while
+either is exhausted. Both are released when the command moves from the
+buffer into the issue register or its skid, when the sync hand-off takes
+it, or when the rewrite stage drops or rejects it. A queue never holds
+more entries than its ``CREDIT`` limit, and the buffer never more than
+128. Besides the buffer, the intake register, the ingress skid register,
+the issue register and the issue skid each hold one command, so at most
+``CREDIT`` + 4 accepted commands of a queue, and 132 in all, wait for the
+issue port.
 
 5.2 Issue
 ---------

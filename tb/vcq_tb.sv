@@ -1,0 +1,2338 @@
+// ==================================================================
+// vcq_tb.sv    Self-checking top-level testbench of the VCQ
+// ==================================================================
+
+`timescale 1ns/1ps
+
+module vcq_tb;
+
+  import vcq_ref_pkg::*;
+  import vcq_bench_pkg::*;
+
+  localparam int QUEUES = 64;
+
+  // ================================================================
+  // Ports
+  // ================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         mgmt_clk;
+  logic         mgmt_rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_cmd;
+  logic [5:0]   in_queue;
+  logic         iss_valid;
+  logic         iss_ready;
+  logic [127:0] iss_cmd;
+  logic [4:0]   iss_tag;
+  logic         ack_valid;
+  logic [4:0]   ack_tag;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [63:0]  cpl_addr;
+  logic [31:0]  cpl_data;
+  logic         err_valid;
+  logic [5:0]   err_queue;
+  logic [3:0]   err_code;
+  logic         reg_req;
+  logic         reg_write;
+  logic [13:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         bist_start;
+  logic         bist_done;
+  logic         bist_fail;
+  logic         test_mode;
+  logic         scan_en;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  // ================================================================
+  // Clocks
+  // ================================================================
+
+  real core_period = 1.25;
+  real mgmt_period = 10.0;
+  bit  clocks_on   = 1'b1;
+
+  initial begin
+    core_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    while (clocks_on) begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The management clock starts out of phase with the core clock
+  initial begin
+    mgmt_clk = 1'b0;
+    #3.3;
+    while (clocks_on) begin
+      #(mgmt_period / 2.0);
+      mgmt_clk = ~mgmt_clk;
+    end
+  end
+
+  // ================================================================
+  // Design and partner models
+  // ================================================================
+
+  vcq dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_cmd     (in_cmd),
+    .in_queue   (in_queue),
+    .iss_valid  (iss_valid),
+    .iss_ready  (iss_ready),
+    .iss_cmd    (iss_cmd),
+    .iss_tag    (iss_tag),
+    .ack_valid  (ack_valid),
+    .ack_tag    (ack_tag),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_addr   (cpl_addr),
+    .cpl_data   (cpl_data),
+    .err_valid  (err_valid),
+    .err_queue  (err_queue),
+    .err_code   (err_code),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  vcq_tb_fetch #(.QUEUES(QUEUES)) fetch (
+    .clk      (core_clk),
+    .reset_n  (core_rst_n),
+    .in_ready (in_ready),
+    .in_valid (in_valid),
+    .in_cmd   (in_cmd),
+    .in_queue (in_queue)
+  );
+
+  vcq_tb_pipeline pipeline (
+    .clk       (core_clk),
+    .reset_n   (core_rst_n),
+    .iss_valid (iss_valid),
+    .iss_ready (iss_ready),
+    .iss_cmd   (iss_cmd),
+    .iss_tag   (iss_tag),
+    .ack_valid (ack_valid),
+    .ack_tag   (ack_tag)
+  );
+
+  vcq_tb_host host (
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // Fabric
+  int     cpl_ready_percent = 100;
+  bit     cpl_ready_low     = 1'b0;
+  longint cpl_low_from      = -1;
+  longint cpl_low_to        = -1;
+
+  // ================================================================
+  // Run state
+  // ================================================================
+
+  vcq_ref_model model;
+  vcq_tb_random random;
+  string        test        = "";
+  int           seed        = 1;
+  longint       cycle       = 0;
+  event         monitored;
+  longint       watchdog_ns = 400000;
+  bit           finished    = 1'b0;
+
+  initial begin
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    bist_start = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = 24'd0;
+    cpl_ready  = 1'b0;
+    cycle      = 0;
+    model      = new(QUEUES);
+  end
+
+  // ================================================================
+  // Scoreboard
+  // ================================================================
+
+  // Core reset: the logic is in reset from the third edge after
+  // core_rst_n falls, through the synchronizer and two more flops, and
+  // the ports stay idle until five edges after release
+  int      reset_edges   = 0;
+  int      release_edges = -1;
+  bit      reset_applied = 1'b0;
+  bit      ports_gated   = 1'b0;
+  bit      monitor_on    = 1'b0;
+  realtime core_edge_time  = 0.0;
+  realtime mgmt_edge_time  = 0.0;
+  realtime mgmt_reset_time = -1.0;
+  realtime core_reset_time = -1.0;
+
+  // Previous edge
+  bit           prev_iss_valid = 1'b0;
+  bit           prev_iss_ready = 1'b0;
+  logic [127:0] prev_iss_cmd   = 128'd0;
+  logic [4:0]   prev_iss_tag   = 5'd0;
+  bit           prev_cpl_valid = 1'b0;
+  bit           prev_cpl_ready = 1'b0;
+  logic [63:0]  prev_cpl_addr  = 64'd0;
+  logic [31:0]  prev_cpl_data  = 32'd0;
+
+  // Observations for the runs
+  longint         last_accept_cycle   = 0;
+  longint         last_activity_cycle = 0;
+  longint         last_accept_by_queue [QUEUES] = '{default: 0};
+  vcq_ref_command last_accepted;
+  vcq_ref_command last_error;
+  int             error_events      = 0;
+  bit             latency_on        = 1'b0;
+  int             latency_max       = 0;
+  int             latency_min       = 1000;
+  int             error_latency_max = 0;
+  int             sync_latency_max  = 0;
+  bit             log_issues        = 1'b0;
+  int             issue_log [$];
+  vcq_ref_command completion_log [$];
+  vcq_ref_command accepted_by_address [logic [63:0]];
+  bit             over_credit [QUEUES] = '{default: 1'b0};
+  bit             over_buffer          = 1'b0;
+  int             in_unit_peak         = 0;
+  bit             in_ready_must_be_low = 1'b0;
+  longint         in_ready_low_since   = -1;
+  longint         in_ready_low_longest = 0;
+
+  function void fail(string message);
+    model.fail(message);
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+    reset_edges   = 0;
+    release_edges = -1;
+    reset_applied = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    release_edges = 0;
+    if (reset_edges < 3 && monitor_on)
+      fail($sformatf("bench: core reset pulse of %0d edges is too short", reset_edges));
+  end
+
+  always @(posedge core_clk) begin
+    vcq_ref_command c;
+    int             total;
+    cycle++;
+    core_edge_time = $realtime;
+
+    // Reset window
+    if (reset_edges >= 0 && release_edges < 0)
+      reset_edges++;
+    if (release_edges >= 0)
+      release_edges++;
+    if (reset_edges >= 3 && !reset_applied) begin
+      reset_applied = 1'b1;
+      ports_gated   = 1'b1;
+      monitor_on    = 1'b1;
+      model.core_reset();
+      prev_iss_valid = 1'b0;
+      prev_cpl_valid = 1'b0;
+    end
+    if (release_edges > 5) begin
+      ports_gated   = 1'b0;
+      reset_edges   = -1;
+      release_edges = -1;
+    end
+
+    if (ports_gated) begin
+      if (in_ready !== 1'b0 || iss_valid !== 1'b0 || cpl_valid !== 1'b0 || err_valid !== 1'b0)
+        fail($sformatf("port handshake during core reset at cycle %0d: in_ready %b iss_valid %b cpl_valid %b err_valid %b",
+                       cycle, in_ready, iss_valid, cpl_valid, err_valid));
+    end else if (monitor_on) begin
+
+      // Payload held until transfer
+      if (prev_iss_valid && !prev_iss_ready) begin
+        if (!iss_valid)
+          fail($sformatf("iss_valid fell at cycle %0d before cmd 0x%032h tag %0d transferred", cycle, prev_iss_cmd, prev_iss_tag));
+        else if (iss_cmd != prev_iss_cmd || iss_tag != prev_iss_tag)
+          fail($sformatf("iss payload changed at cycle %0d while waiting: 0x%032h tag %0d became 0x%032h tag %0d",
+                         cycle, prev_iss_cmd, prev_iss_tag, iss_cmd, iss_tag));
+      end
+      if (prev_cpl_valid && !prev_cpl_ready) begin
+        if (!cpl_valid)
+          fail($sformatf("cpl_valid fell at cycle %0d before 0x%016h/0x%08h transferred", cycle, prev_cpl_addr, prev_cpl_data));
+        else if (cpl_addr != prev_cpl_addr || cpl_data != prev_cpl_data)
+          fail($sformatf("cpl payload changed at cycle %0d while waiting", cycle));
+      end
+
+      // Ingress
+      if (in_valid && in_ready) begin
+        c = model.accept(in_cmd, int'(in_queue), cycle);
+        last_accepted     = c;
+        accepted_by_address[c.cmd[127:64]] = c;
+        last_accept_cycle = cycle;
+        last_accept_by_queue[in_queue] = cycle;
+        last_activity_cycle = cycle;
+      end
+      if (in_ready_must_be_low && in_ready)
+        fail($sformatf("in_ready high at cycle %0d while the unit must hold its ingress", cycle));
+      if (in_ready) begin
+        in_ready_low_since = -1;
+      end else begin
+        if (in_ready_low_since < 0)
+          in_ready_low_since = cycle;
+        if (cycle - in_ready_low_since > in_ready_low_longest)
+          in_ready_low_longest = cycle - in_ready_low_since;
+      end
+
+      // Offer, acknowledgement, transfer
+      if (iss_valid && !(prev_iss_valid && !prev_iss_ready))
+        model.offer(iss_cmd, int'(iss_tag), cycle);
+      if (ack_valid)
+        model.ack(int'(ack_tag), cycle);
+      if (iss_valid && iss_ready) begin
+        c = model.issue(iss_cmd, int'(iss_tag), cycle);
+        last_activity_cycle = cycle;
+        if (c != null) begin
+          if (log_issues)
+            issue_log.push_back(c.queue);
+          if (latency_on) begin
+            int latency;
+            latency = int'(cycle - c.accept_cycle);
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency < latency_min)
+              latency_min = latency;
+          end
+        end
+      end
+
+      if (scenario_log)
+        cpl_seen[cycle] = cpl_valid;
+
+      // Completion
+      if (cpl_valid && cpl_ready) begin
+        c = model.complete(cpl_addr, cpl_data, cycle);
+        last_activity_cycle = cycle;
+        if (c != null) begin
+          completion_log.push_back(c);
+          if (latency_on && int'(cycle - c.accept_cycle) > sync_latency_max)
+            sync_latency_max = int'(cycle - c.accept_cycle);
+        end
+      end
+
+      // Error event
+      if (err_valid) begin
+        c = model.error_event(int'(err_queue), err_code, cycle);
+        last_activity_cycle = cycle;
+        error_events++;
+        if (c != null) begin
+          last_error = c;
+          if (latency_on && int'(cycle - c.accept_cycle) > error_latency_max)
+            error_latency_max = int'(cycle - c.accept_cycle);
+        end
+      end
+
+      // Credit and buffer bounds seen from the ports
+      begin
+        total = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          int held;
+          held = model.accepted_count[q] - model.issued_count[q] - model.other_count[q];
+          total += held;
+          if (held > model.credit[q] + 4 && !over_credit[q])
+            fail($sformatf("queue %0d holds at least %0d accepted commands not yet issued at cycle %0d, above its credit %0d plus the intake, skid, issue and issue skid registers (iss_valid %b iss_ready %b)",
+                           q, held, cycle, model.credit[q], iss_valid, iss_ready));
+          over_credit[q] = held > model.credit[q] + 4;
+        end
+        if (total > in_unit_peak)
+          in_unit_peak = total;
+        if (total > BUFFER_ENTRIES + 4 && !over_buffer)
+          fail($sformatf("at least %0d accepted commands not yet issued at cycle %0d, above the %0d buffer entries and the intake, skid, issue and issue skid registers (iss_valid %b iss_ready %b)",
+                         total, cycle, BUFFER_ENTRIES, iss_valid, iss_ready));
+        over_buffer = total > BUFFER_ENTRIES + 4;
+      end
+    end
+
+    prev_iss_valid = iss_valid && monitor_on && !ports_gated;
+    prev_iss_ready = iss_ready;
+    prev_iss_cmd   = iss_cmd;
+    prev_iss_tag   = iss_tag;
+    prev_cpl_valid = cpl_valid && monitor_on && !ports_gated;
+    prev_cpl_ready = cpl_ready;
+    prev_cpl_addr  = cpl_addr;
+    prev_cpl_data  = cpl_data;
+
+    -> monitored;
+  end
+
+  always @(negedge core_clk)
+    cpl_ready = !cpl_ready_low && !(cycle + 1 >= cpl_low_from && cycle + 1 <= cpl_low_to)
+                && random.chance(cpl_ready_percent);
+
+  // Core-domain outputs change only at a core_clk edge
+  always @(in_ready or iss_valid or iss_cmd or iss_tag or cpl_valid or cpl_addr or cpl_data or
+           err_valid or err_queue or err_code or bist_done or bist_fail)
+    if (monitor_on && $realtime != core_edge_time)
+      fail($sformatf("core-domain output changed at %0.3f ns, between core_clk edges (last edge %0.3f ns)",
+                     $realtime, core_edge_time));
+
+  // ================================================================
+  // Register port monitor
+  // ================================================================
+
+  int          mgmt_reset_edges = 0;
+  bit          prev_reg_ack     = 1'b0;
+  logic [31:0] prev_reg_rdata   = 32'd0;
+  bit          request_seen     = 1'b0;
+
+  always @(negedge mgmt_rst_n)
+    mgmt_reset_time = $realtime;
+
+  always @(posedge mgmt_clk) begin
+    mgmt_edge_time = $realtime;
+    if (!mgmt_rst_n)
+      mgmt_reset_edges++;
+    else
+      mgmt_reset_edges = 0;
+    if (monitor_on) begin
+      if (mgmt_reset_edges >= 3 && reg_ack !== 1'b0)
+        fail("reg_ack high during a management reset");
+      if (reg_ack && !prev_reg_ack && !request_seen)
+        fail("reg_ack rose without a request");
+      if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", prev_reg_rdata, reg_rdata));
+    end
+    if (reg_req)
+      request_seen = 1'b1;
+    if (!reg_ack && prev_reg_ack)
+      request_seen = reg_req;
+    if (!mgmt_rst_n)
+      request_seen = 1'b0;
+    prev_reg_ack   = reg_ack;
+    prev_reg_rdata = reg_rdata;
+  end
+
+  always @(reg_ack)
+    if (monitor_on && $realtime != mgmt_edge_time && $realtime != mgmt_reset_time)
+      fail($sformatf("reg_ack changed at %0.3f ns, between mgmt_clk edges", $realtime));
+
+  // ================================================================
+  // Watchdog
+  // ================================================================
+
+  initial begin
+    while (!finished) begin
+      #1000;
+      if (!finished && $time > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going at %0d ns", test, watchdog_ns));
+        finish_report("watchdog");
+      end
+    end
+  end
+
+  // ================================================================
+  // Helpers
+  // ================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(monitored);
+  endtask
+
+  task automatic wait_mgmt(int count);
+    repeat (count) @(posedge mgmt_clk);
+  endtask
+
+  function bit unit_quiet();
+    return model.empty() && fetch.idle() && pipeline.pending() == 0 && !in_valid
+           && cycle - last_accept_cycle > 20 && cycle - last_activity_cycle > 4;
+  endfunction
+
+  function bit queue_quiet(int q);
+    if (q < 0 || q >= QUEUES)
+      return 1'b1;
+    return fetch.waiting(q) == 0 && cycle - last_accept_by_queue[q] > 20
+           && model.sync_list[q].size() == 0 && model.held_by_queue(q) == 0
+           && model.queue_settled(q);
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    wait_cycles(1);
+    while (!unit_quiet()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("unit not quiet after %0d cycles: %0d tags outstanding, fetch idle %b, %0d acks pending",
+                       limit, model.outstanding(), fetch.idle(), pipeline.pending()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_accepted(int q, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (fetch.waiting(q) > 0) begin
+      wait_cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("queue %0d commands not accepted after %0d cycles (in_ready %b)", q, limit, in_ready));
+        return;
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Register access
+  // ================================================================
+
+  // One process serves every access in the order asked, so that each
+  // sequence is compiled once rather than at every call
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ  = 1;
+  localparam int ACCESS_CHECK = 2;
+  localparam int TABLE_WRITE  = 3;
+  localparam int TABLE_CHECK  = 4;
+
+  int          request_kind    [$];
+  logic [13:0] request_address [$];
+  logic [31:0] request_data    [$];
+  logic [31:0] request_high    [$];
+  int          request_queue   [$];
+  logic [31:0] response_data   [int];
+  int          tickets     = 0;
+  int          served      = 0;
+
+  // A write acknowledged just after a core reset was asserted may have
+  // been performed before it, and then cleared, or held and performed
+  // after the initialization; its effect is unknown.
+  task automatic serve_access(bit write, logic [13:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    bit      aborted;
+    realtime start;
+    start = $realtime;
+    if (write)
+      model.write_begin(address, wdata);
+    host.access(write, address, wdata, rdata, aborted);
+    if (host.timed_out)
+      fail($sformatf("register %s 0x%04h got no acknowledge", write ? "write" : "read", address));
+    if (write && !aborted && core_reset_time > start && host.ack_time - core_reset_time < 4.0 * mgmt_period)
+      aborted = 1'b1;
+    if (write && aborted)
+      model.write_abort(address, wdata);
+    else if (write)
+      model.write_end(address, wdata);
+  endtask
+
+  task automatic serve_check(logic [13:0] address, int q);
+    logic [31:0] data;
+    bit          quiet;
+    bit          settled;
+    @(monitored);
+    quiet   = unit_quiet();
+    settled = queue_quiet(q);
+    serve_access(1'b0, address, 32'd0, data);
+    @(monitored);
+    quiet   = quiet && unit_quiet();
+    settled = settled && queue_quiet(q);
+    void'(model.check_read(address, data, quiet, settled));
+  endtask
+
+  // A table request packs SEL and INDEX into the address field and RAW
+  // into the queue field
+  initial begin
+    int          kind;
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [31:0] high;
+    int          q;
+    logic [31:0] rdata;
+    forever begin
+      wait (request_kind.size() > 0);
+      kind    = request_kind.pop_front();
+      address = request_address.pop_front();
+      data    = request_data.pop_front();
+      high    = request_high.pop_front();
+      q       = request_queue.pop_front();
+      rdata   = 32'd0;
+      case (kind)
+        ACCESS_WRITE:
+          serve_access(1'b1, address, data, rdata);
+        ACCESS_READ:
+          serve_access(1'b0, address, 32'd0, rdata);
+        ACCESS_CHECK:
+          serve_check(address, q);
+        TABLE_WRITE: begin
+          serve_access(1'b1, REG_TBL_ADDR, {18'd0, address}, rdata);
+          serve_access(1'b1, REG_TBL_LO, data, rdata);
+          if (address[13:12] == 2'(SEL_OWNER))
+            serve_access(1'b1, REG_TBL_HI, high, rdata);
+          serve_access(1'b1, REG_TBL_CMD, {30'd0, q[0], 1'b1}, rdata);
+        end
+        default: begin
+          serve_access(1'b1, REG_TBL_ADDR, {18'd0, address}, rdata);
+          serve_access(1'b1, REG_TBL_CMD, {30'd0, q[0], 1'b0}, rdata);
+          serve_check(REG_TBL_LO, -1);
+          serve_check(REG_TBL_HI, -1);
+        end
+      endcase
+      response_data[served] = rdata;
+      served++;
+    end
+  end
+
+  task automatic request(int kind, logic [13:0] address, logic [31:0] data, logic [31:0] high, int q,
+                         output logic [31:0] rdata);
+    int ticket;
+    ticket = tickets++;
+    request_kind.push_back(kind);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    request_high.push_back(high);
+    request_queue.push_back(q);
+    wait (served > ticket);
+    rdata = response_data[ticket];
+    response_data.delete(ticket);
+  endtask
+
+  task automatic register_write(logic [13:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    request(ACCESS_WRITE, address, data, 32'd0, -1, unused);
+  endtask
+
+  task automatic register_read(logic [13:0] address, output logic [31:0] data);
+    request(ACCESS_READ, address, 32'd0, 32'd0, -1, data);
+  endtask
+
+  task automatic reg_check(logic [13:0] address, int q = -1);
+    logic [31:0] unused;
+    request(ACCESS_CHECK, address, 32'd0, 32'd0, q, unused);
+  endtask
+
+  task automatic reg_expect(logic [13:0] address, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (((data ^ value) & mask) != 32'd0)
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value, mask));
+  endtask
+
+  function logic [13:0] table_address(int sel, int index);
+    return {2'(sel), 1'b0, 11'(index)};
+  endfunction
+
+  task automatic table_write(int sel, int index, logic [31:0] lo, logic [31:0] hi = 32'd0, bit raw = 1'b0);
+    logic [31:0] unused;
+    request(TABLE_WRITE, table_address(sel, index), lo, hi, int'(raw), unused);
+  endtask
+
+  task automatic table_check(int sel, int index, bit raw = 1'b0);
+    logic [31:0] unused;
+    request(TABLE_CHECK, table_address(sel, index), 32'd0, 32'd0, int'(raw), unused);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, data);
+      polls++;
+    end while (!data[0] && polls < 200);
+    if (!data[0])
+      fail("STATUS.INIT_DONE never set after reset");
+    model.init_done = 1'b1;
+  endtask
+
+  // ================================================================
+  // Configuration
+  // ================================================================
+
+  // Queue q uses vSID window group q % 8 and vASID window group q % 4.
+  // Slots 0 to 3 of a window are mapped and carry traffic, 4 and 5 are
+  // kept for planted errors, 6 and 7 are unmapped. Only the traffic
+  // slots and the unmapped vASID slots, which hold a set bit 20, are
+  // written. The last group of each map wraps round the end of the map.
+  localparam int WINDOW = 8;
+
+  logic [15:0] owner_vmid [QUEUES];
+  logic [25:0] vsid_data  [8][WINDOW];
+  logic [25:0] vasid_data [4][WINDOW];
+
+  function int group_sbs(int g);
+    return (g < 7) ? g * 256 + 100 : 2044;
+  endfunction
+
+  function int group_abs(int h);
+    return (h < 3) ? h * 256 + 50 : 1020;
+  endfunction
+
+  function int vsid_index(int q, int slot);
+    return (group_sbs(q % 8) + slot) % VSID_ENTRIES;
+  endfunction
+
+  function int vasid_index(int q, int slot);
+    return (group_abs(q % 4) + slot) % VASID_ENTRIES;
+  endfunction
+
+  function logic [31:0] owner_lo_word(int q, bit valid);
+    return {valid, 3'd0, 12'(WINDOW), owner_vmid[q]};
+  endfunction
+
+  function logic [31:0] owner_hi_word(int q);
+    return {11'(WINDOW), 10'(group_abs(q % 4)), 11'(group_sbs(q % 8))};
+  endfunction
+
+  task automatic owner_write(int q, bit valid = 1'b1);
+    table_write(SEL_OWNER, q, owner_lo_word(q, valid), owner_hi_word(q));
+  endtask
+
+  function void make_tables();
+    for (int q = 0; q < QUEUES; q++)
+      owner_vmid[q] = 16'h4000 + 16'(q * 16'h0133);
+    for (int g = 0; g < 8; g++)
+      for (int s = 0; s < WINDOW; s++)
+        vsid_data[g][s] = {5'(random.word()), s < 6, 20'(random.word())};
+    for (int h = 0; h < 4; h++)
+      for (int s = 0; s < WINDOW; s++) begin
+        logic [31:0] word;
+        word = random.word();
+        // Bit 20 set on unmapped entries, where only bit 16 is the flag
+        vasid_data[h][s] = {word[25:21], s >= 6 ? 1'b1 : word[20], word[19:17], s < 6, word[15:0]};
+      end
+  endfunction
+
+  // Loop bounds are variables so that compilers keep the loops rolled
+  int vsid_groups  = 8;
+  int vasid_groups = 4;
+  int traffic_slots = 4;
+
+  task automatic configure(int queues);
+    for (int g = 0; g < vsid_groups && g < queues; g++)
+      for (int s = 0; s < traffic_slots; s++)
+        table_write(SEL_VSID, (group_sbs(g) + s) % VSID_ENTRIES, {6'd0, vsid_data[g][s]});
+    for (int h = 0; h < vasid_groups && h < queues; h++)
+      for (int s = 0; s < WINDOW; s++)
+        if (s < traffic_slots || s >= 6)
+          table_write(SEL_VASID, (group_abs(h) + s) % VASID_ENTRIES, {6'd0, vasid_data[h][s]});
+    for (int q = 0; q < queues; q++)
+      owner_write(q);
+  endtask
+
+  // Registers as a core reset leaves them
+  task automatic check_reset_values();
+    reg_check(REG_ID);
+    reg_check(REG_CTRL);
+    reg_check(REG_BIST);
+    reg_check(REG_ECC_COUNT);
+    reg_check(REG_STRAY_ACK);
+    reg_check(REG_TBL_ADDR);
+    reg_check(REG_TBL_LO);
+    reg_check(REG_TBL_HI);
+    for (int i = 0; i < 3; i++) begin
+      int q;
+      q = random.range(0, QUEUES - 1);
+      reg_check(REG_QCFG + 14'(4 * q), q);
+      reg_check(REG_QSTAT + 14'(4 * q), q);
+      reg_check(REG_QINDEX + 14'(4 * q), q);
+    end
+    table_check(SEL_OWNER, random.range(0, QUEUES - 1));
+    table_check(SEL_PROGRESS, random.range(0, QUEUES - 1));
+    table_check(SEL_VSID, random.range(0, VSID_ENTRIES - 1), 1'b1);
+    table_check(SEL_VASID, random.range(0, VASID_ENTRIES - 1), 1'b1);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b after a core reset", bist_done, bist_fail));
+  endtask
+
+  task automatic bring_up(int queues);
+    wait_init_done();
+    check_reset_values();
+    configure(queues);
+    register_write(REG_CTRL, 32'd1);
+  endtask
+
+  // ================================================================
+  // Commands
+  // ================================================================
+
+  logic [7:0] legal_ops [7] = '{OP_CFGI_STE, OP_CFGI_CD, OP_TLBI_NH_ASID, OP_TLBI_NH_VA,
+                                OP_TLBI_NH_VAA, OP_TLBI_S12_VMALL, OP_ATC_INV};
+  int         serial = 0;
+
+  // Every command carries its queue and a serial number in ADDR, which
+  // the unit issues unchanged
+  function logic [127:0] make_command(int q, int slot = -1, logic [7:0] op = 8'h00);
+    logic [127:0] cmd;
+    int           kind;
+    if (op == 8'h00)
+      op = legal_ops[random.range(0, 6)];
+    if (slot < 0)
+      slot = random.range(0, 3);
+    cmd          = {random.word(), random.word(), random.word(), random.word()};
+    cmd[7:0]     = op;
+    kind         = vcq_ref_code::opcode_kind(op);
+    if (kind == ID_SID)
+      cmd[31:12] = 20'(slot);
+    if (kind == ID_ASID)
+      cmd[47:32] = 16'(slot);
+    cmd[127:64]  = {8'(q), 24'(serial++), random.word()};
+    return cmd;
+  endfunction
+
+  function logic [127:0] make_sync(int q);
+    logic [127:0] cmd;
+    cmd          = {random.word(), random.word(), random.word(), random.word()};
+    cmd[7:0]     = OP_SYNC;
+    cmd[127:64]  = {8'(q) | 8'h80, 24'(serial++), random.word()};
+    return cmd;
+  endfunction
+
+  function logic [63:0] address_of(logic [127:0] cmd);
+    return cmd[127:64];
+  endfunction
+
+  // Background traffic of every queue in the mask
+  bit          background_on = 1'b0;
+  bit          background_queue [QUEUES] = '{default: 1'b0};
+  int          background_sync_percent = 10;
+
+  always @(monitored)
+    if (background_on)
+      for (int q = 0; q < QUEUES; q++)
+        if (background_queue[q] && fetch.list[q].size() < 4)
+          fetch.push(q, random.chance(background_sync_percent) ? make_sync(q) : make_command(q));
+
+  task automatic background(int queues, int except = -1);
+    for (int q = 0; q < QUEUES; q++)
+      background_queue[q] = q < queues && q != except;
+    background_on = 1'b1;
+  endtask
+
+  task automatic background_stop();
+    background_on = 1'b0;
+  endtask
+
+  // ================================================================
+  // Restart of a stopped queue
+  // ================================================================
+
+  task automatic restart_queue(int q, int next_index);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      wait_mgmt(2);
+      register_read(REG_QSTAT + 14'(4 * q), data);
+      polls++;
+    end while (data[7:0] != 8'd0 && polls < 100);
+    if (data[7:0] != 8'd0)
+      fail($sformatf("QSTAT[%0d].OCCUPANCY stays %0d", q, data[7:0]));
+    if (!data[9])
+      fail($sformatf("QSTAT[%0d].STOPPED clear after a rejection", q));
+    reg_check(REG_QCFG + 14'(4 * q), q);
+    reg_check(REG_QINDEX + 14'(4 * q), q);
+    table_check(SEL_PROGRESS, q);
+    register_write(REG_QINDEX + 14'(4 * q), 32'(next_index));
+    register_write(REG_QCFG + 14'(4 * q), {1'b0, 19'd0, 4'(model.weight[q]), 8'(model.credit[q])});
+    reg_check(REG_QSTAT + 14'(4 * q), q);
+  endtask
+
+  // ================================================================
+  // Reports
+  // ================================================================
+
+  function void figure(string name, string value);
+    $display("FIGURE %s %s", name, value);
+  endfunction
+
+  task automatic finish_run(string summary);
+    background_stop();
+    wait_quiet();
+    if (unit_quiet()) begin
+      reg_check(REG_STATUS);
+      reg_check(REG_STRAY_ACK);
+      reg_check(REG_ECC_COUNT);
+    end
+    model.final_check();
+    $display("SUMMARY %s: %s", test, summary);
+    $display("SUMMARY %s: %0d accepted, %0d issued, %0d syncs completed, %0d rejected, %0d dropped, %0d lost at resets, %0d stray acks, %0d corrected lookups, %0d cycles",
+             test, model.accepted, model.issued_total, model.completed_total, model.rejected_count,
+             model.dropped_count, model.lost_count, model.stray_seen, model.corrected_seen, cycle);
+    finish_report("end");
+  endtask
+
+  function void finish_report(string how);
+    finished = 1'b1;
+    if (model.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures in run %s (%s)", test, model.failures, test, how);
+    $finish;
+  endfunction
+
+  // ================================================================
+  // Runs
+  // ================================================================
+
+  // ----------------------------------------------------------------
+  // Workload: all queues, bursts of four, measured throughput
+  // ----------------------------------------------------------------
+
+  // The window opens and closes at edges where every accepted sync has
+  // completed, so the syncs retired inside it are known exactly. A
+  // command retires at its issue, a sync at its hand-off.
+  task automatic run_workload();
+    int     rounds;
+    int     commands;
+    longint start;
+    longint window_start;
+    longint window_end;
+    int     issued_start;
+    int     synced_start;
+    int     issued_end;
+    int     synced_end;
+    int     waited;
+    real    rate;
+
+    watchdog_ns = 150000;
+    bring_up(QUEUES);
+    pipeline.delay_min     = 8;
+    pipeline.delay_max     = 20;
+    pipeline.ready_percent = 100;
+    cpl_ready_percent      = 85;
+
+    rounds   = 18;
+    commands = 0;
+    for (int r = 0; r < rounds; r++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int k = 0; k < 4; k++) begin
+          fetch.push(q, (r % 3 == 2 && k == 3) ? make_sync(q) : make_command(q));
+          commands++;
+        end
+
+    while (fetch.accepted == 0)
+      wait_cycles(1);
+    start = cycle;
+
+    // Window
+    while (!(cycle >= start + 300 && model.synced_total == model.completed_total))
+      wait_cycles(1);
+    window_start = cycle;
+    issued_start = model.issued_total;
+    synced_start = model.synced_total;
+    in_ready_low_longest = 0;
+    waited = 0;
+    while (!(cycle >= window_start + 2500 && model.synced_total == model.completed_total)) begin
+      wait_cycles(1);
+      if (++waited > 6000) begin
+        fail("workload: no edge with every sync complete in 3500 cycles after the window's nominal end");
+        break;
+      end
+    end
+    window_end = cycle;
+    issued_end = model.issued_total;
+    synced_end = model.synced_total;
+    if (fetch.idle())
+      fail("workload: the fetch engine ran dry inside the window");
+    rate = real'((issued_end - issued_start) + (synced_end - synced_start)) / real'(window_end - window_start);
+
+    // Tail with a busier invalidation pipeline
+    pipeline.ready_percent = 90;
+    while (!fetch.idle())
+      wait_cycles(1);
+
+    figure("cmds_per_cycle", $sformatf("%0.3f", rate));
+    $display("workload window: cycles %0d to %0d, %0d issued and %0d syncs retired, longest in_ready low %0d cycles",
+             window_start, window_end, issued_end - issued_start, synced_end - synced_start, in_ready_low_longest);
+    finish_run($sformatf("%0d queues, %0d commands in bursts of four with a sync in every third round, acks 8 to 20 cycles, cpl_ready 85%%, iss_ready high in the window and 90%% after; %0.3f commands per cycle over cycles %0d to %0d",
+                         QUEUES, commands, rate, window_start, window_end));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Latency: single commands into an idle unit
+  // ----------------------------------------------------------------
+
+  task automatic run_latency();
+    int commands = 0;
+    int syncs    = 0;
+    int rejects  = 0;
+
+    watchdog_ns = 100000;
+    bring_up(8);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 12;
+    latency_on = 1'b1;
+
+    for (int i = 0; i < 60; i++) begin
+      int q;
+      int kind;
+      wait_quiet();
+      wait_cycles(random.range(0, 5));
+      kind = i % 10;
+      q    = i % 7;
+      if (kind < 7) begin
+        fetch.push(q, make_command(q, -1, legal_ops[(i / 10 + kind) % 7]));
+        commands++;
+      end else if (kind == 7) begin
+        fetch.push(q, make_sync(q));
+        syncs++;
+      end else if (kind == 8) begin
+        logic [127:0] bad;
+        bad      = make_command(7);
+        bad[7:0] = 8'h07 + 8'(i);
+        fetch.push(7, bad);
+        rejects++;
+        wait_quiet();
+        register_write(REG_QCFG + 14'(4 * 7), {1'b0, 19'd0, 4'd1, 8'd16});
+      end else begin
+        fetch.push(q, make_command(q, random.range(0, 3), OP_ATC_INV));
+        commands++;
+      end
+    end
+    wait_quiet();
+    latency_on = 1'b0;
+
+    figure("uncontended_latency_cycles", $sformatf("%0d", latency_max));
+    if (latency_max > 8)
+      fail($sformatf("ingress-to-issue latency %0d cycles in an idle unit, above 8", latency_max));
+    if (error_latency_max > 6)
+      fail($sformatf("error event %0d cycles after acceptance in an idle unit, above 6", error_latency_max));
+    finish_run($sformatf("%0d single commands, %0d syncs and %0d rejected commands into an idle unit; issue latency %0d to %0d cycles, error event after %0d, sync completion after %0d",
+                         commands, syncs, rejects, latency_min, latency_max, error_latency_max, sync_latency_max));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Errors, stopped queues and restart
+  // ----------------------------------------------------------------
+
+  int           error_cases = 0;
+  string        case_name  [$];
+  int           case_queue [$];
+  logic [127:0] case_bad   [$];
+  logic [3:0]   case_code  [$];
+  bit           case_owner [$];
+  bit           case_retry [$];
+
+  // An owner case makes the record invalid first; a retried command is
+  // fetched again once the record is fixed, instead of being skipped
+  function void add_case(string name, int q, logic [127:0] bad, logic [3:0] code,
+                         bit owner_case = 1'b0, bit retry = 1'b0);
+    case_name.push_back(name);
+    case_queue.push_back(q);
+    case_bad.push_back(bad);
+    case_code.push_back(code);
+    case_owner.push_back(owner_case);
+    case_retry.push_back(retry);
+  endfunction
+
+  task automatic wait_error(int q, int count_before);
+    int waited;
+    waited = 0;
+    while (!(error_events > count_before && last_error != null && last_error.queue == q)) begin
+      wait_cycles(1);
+      if (++waited > 3000) begin
+        fail($sformatf("no error event for queue %0d", q));
+        return;
+      end
+    end
+  endtask
+
+  // Traffic of the queue before and after the bad command, a sync
+  // pending at the rejection, and one after the dropped commands that
+  // must wait for their re-fetched copies
+  task automatic error_case(string name, int q, logic [127:0] bad, logic [3:0] code, bit owner_case, bit retry);
+    logic [127:0] ok1;
+    logic [127:0] ok2;
+    logic [127:0] s0;
+    logic [127:0] ok3;
+    logic [127:0] s1;
+    logic [127:0] ok4;
+    int           count_before;
+    int           index;
+
+    background(12, q);
+    ok1 = make_command(q);
+    ok2 = make_command(q);
+    s0  = make_sync(q);
+    ok3 = make_command(q);
+    s1  = make_sync(q);
+    ok4 = make_command(q);
+    pipeline.delay_by_address[address_of(ok2)] = 30;
+    count_before = error_events;
+
+    fetch.push(q, ok1);
+    fetch.push(q, ok2);
+    fetch.push(q, s0);
+    if (owner_case) begin
+      wait_until_accepted(q);
+      while (!queue_quiet(q))
+        wait_cycles(1);
+      owner_write(q, 1'b0);
+    end
+    fetch.push(q, bad);
+    fetch.push(q, ok3);
+    fetch.push(q, s1);
+    fetch.push(q, ok4);
+    wait_until_accepted(q);
+    wait_error(q, count_before);
+    if (last_error == null || last_error.queue != q)
+      return;
+    if (last_error.code != code)
+      fail($sformatf("bench: case %s expects code 0x%0h but the model gives 0x%0h", name, code, last_error.code));
+    index = last_error.index;
+
+    // Restart
+    if (owner_case)
+      owner_write(q, 1'b1);
+    restart_queue(q, retry ? index : index + 1);
+    pipeline.delay_by_address[address_of(ok3)] = 40;
+    if (retry)
+      fetch.push(q, bad);
+    fetch.push(q, ok3);
+    fetch.push(q, s1);
+    fetch.push(q, ok4);
+    wait_until_accepted(q);
+    error_cases++;
+    $display("errors: case %s on queue %0d, code 0x%0h at index %0d, restarted", name, q, code, index);
+  endtask
+
+  task automatic run_errors();
+    logic [127:0]   bad;
+    logic [127:0]   planted [$];
+    vcq_ref_command seen;
+    logic [31:0]  word;
+    int           flip;
+    int           corrected;
+
+    watchdog_ns = 200000;
+    bring_up(12);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 24;
+    cpl_ready_percent  = 90;
+    background(12);
+    wait_cycles(100);
+
+    // Single-bit errors, corrected and counted
+    flip = random.range(0, 25);
+    table_write(SEL_VSID, vsid_index(1, 4), vcq_ref_code::encode(vsid_data[1][4]) ^ (32'd1 << flip), 32'd0, 1'b1);
+    flip = random.range(26, 31);
+    table_write(SEL_VSID, vsid_index(2, 4), vcq_ref_code::encode(vsid_data[2][4]) ^ (32'd1 << flip), 32'd0, 1'b1);
+    table_write(SEL_VASID, vasid_index(2, 4), vcq_ref_code::encode(vasid_data[2][4]) ^ (32'd1 << 16), 32'd0, 1'b1);
+    table_write(SEL_VASID, vasid_index(3, 4), vcq_ref_code::encode(vasid_data[3][4]) ^ (32'd1 << 22), 32'd0, 1'b1);
+    table_check(SEL_VSID, vsid_index(1, 4), 1'b1);
+    corrected = model.corrected_seen;
+    planted.push_back(make_command(1, 4, OP_CFGI_STE));
+    planted.push_back(make_command(9, 4, OP_ATC_INV));
+    planted.push_back(make_command(1, 4, OP_CFGI_CD));
+    planted.push_back(make_command(2, 4, OP_ATC_INV));
+    planted.push_back(make_command(10, 4, OP_CFGI_STE));
+    planted.push_back(make_command(2, 4, OP_TLBI_NH_VA));
+    planted.push_back(make_command(6, 4, OP_TLBI_NH_ASID));
+    planted.push_back(make_command(3, 4, OP_TLBI_NH_VA));
+    planted.push_back(make_command(11, 4, OP_TLBI_NH_ASID));
+    foreach (planted[i])
+      fetch.push(int'(planted[i][127:120]), planted[i]);
+    foreach (planted[i])
+      wait_command(planted[i], seen);
+    wait_cycles(60);
+    reg_check(REG_ECC_COUNT);
+    if (model.corrected_seen - corrected != 9)
+      fail($sformatf("bench: %0d corrected lookups expected, model counts %0d", 9, model.corrected_seen - corrected));
+
+    // Double-bit errors and entries for the order of the codes
+    word = vcq_ref_code::encode(vsid_data[7][5]) ^ (32'd1 << random.range(0, 25));
+    word = word ^ (32'd1 << (26 + random.range(0, 5)));
+    table_write(SEL_VSID, vsid_index(7, 5), word, 32'd0, 1'b1);
+    word = vcq_ref_code::encode(vasid_data[1][5]) ^ 32'h0000_0101;
+    table_write(SEL_VASID, vasid_index(9, 5), word, 32'd0, 1'b1);
+    word = vcq_ref_code::encode(vsid_data[0][6]) ^ 32'h0010_0400;
+    table_write(SEL_VSID, vsid_index(8, 6), word, 32'd0, 1'b1);
+    word = vcq_ref_code::encode(26'h012_3456) ^ 32'h8000_0001;
+    table_write(SEL_VSID, vsid_index(11, 8), word, 32'd0, 1'b1);
+
+    // Cases
+    add_case("vSID at the window size", 1, make_command(1, 8, OP_CFGI_STE), ERR_SID_RANGE);
+    bad = make_command(4, 0, OP_ATC_INV);
+    bad[31:12] = 20'hFFFFF;
+    add_case("vSID far outside the window", 4, bad, ERR_SID_RANGE);
+    add_case("vASID at the window size", 2, make_command(2, 8, OP_TLBI_NH_ASID), ERR_ASID_RANGE);
+    bad = make_command(5, 0, OP_TLBI_NH_VA);
+    bad[47:32] = 16'hFFFF;
+    add_case("vASID far outside the window", 5, bad, ERR_ASID_RANGE);
+    bad = make_command(3, 0, OP_CFGI_STE);
+    bad[7:0] = 8'h00;
+    add_case("opcode 0x00", 3, bad, ERR_ILLEGAL_OP);
+    bad = make_command(10, 0, OP_CFGI_STE);
+    bad[7:0]   = 8'hFF;
+    bad[31:12] = 20'hFFFFF;
+    add_case("opcode 0xFF with vSID out of window", 10, bad, ERR_ILLEGAL_OP);
+    add_case("opcode 0x47", 0, make_command(0, 0, 8'h47), ERR_ILLEGAL_OP);
+    add_case("unmapped vSID", 4, make_command(4, 6, OP_CFGI_CD), ERR_SID_UNMAPPED);
+    add_case("unmapped vASID with bit 20 set", 5, make_command(5, 7, OP_TLBI_NH_ASID), ERR_ASID_UNMAPPED);
+    add_case("double-bit vSID entry", 7, make_command(7, 5, OP_ATC_INV), ERR_SID_ECC);
+    add_case("double-bit vASID entry", 9, make_command(9, 5, OP_TLBI_NH_VA), ERR_ASID_ECC);
+    add_case("double-bit unmapped vSID entry", 8, make_command(8, 6, OP_CFGI_STE), ERR_SID_ECC);
+    add_case("vSID out of window onto a double-bit entry", 11, make_command(11, 8, OP_CFGI_STE), ERR_SID_RANGE);
+    add_case("owner record invalid", 6, make_command(6, 0, OP_TLBI_S12_VMALL), ERR_OWNER_INVALID, 1'b1, 1'b1);
+    add_case("sync of an invalid owner", 6, make_sync(6), ERR_OWNER_INVALID, 1'b1, 1'b1);
+    bad = make_command(6, 0, OP_CFGI_STE);
+    bad[7:0] = 8'h99;
+    add_case("illegal opcode of an invalid owner", 6, bad, ERR_OWNER_INVALID, 1'b1);
+    foreach (case_name[i])
+      error_case(case_name[i], case_queue[i], case_bad[i], case_code[i], case_owner[i], case_retry[i]);
+
+    // Counter read and clear
+    background_stop();
+    wait_quiet();
+    reg_check(REG_ECC_COUNT);
+    register_write(REG_ECC_COUNT, 32'd0);
+    reg_check(REG_ECC_COUNT);
+    for (int q = 0; q < 12; q++)
+      reg_check(REG_QINDEX + 14'(4 * q), q);
+    finish_run($sformatf("%0d error cases with traffic before and after in the same queue and background traffic in 11 others, each followed by the hypervisor restart sequence, 9 corrected lookups",
+                         error_cases));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Syncs: late and reordered acknowledgements, held completions
+  // ----------------------------------------------------------------
+
+  // The latest command accepted with this ADDR
+  task automatic wait_command(logic [127:0] cmd, output vcq_ref_command found, input int limit = 3000);
+    int waited;
+    waited = 0;
+    found  = null;
+    while (!(accepted_by_address.exists(cmd[127:64]) && accepted_by_address[cmd[127:64]].cmd == cmd)) begin
+      wait_cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("command 0x%032h not accepted", cmd));
+        return;
+      end
+    end
+    found = accepted_by_address[cmd[127:64]];
+  endtask
+
+  task automatic wait_completed(vcq_ref_command s, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (s != null && !s.completed) begin
+      wait_cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("sync %s not completed after %0d cycles", s.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(vcq_ref_command c, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (c != null && !c.issued) begin
+      wait_cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("command %s not issued after %0d cycles", c.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_syncs();
+    logic [127:0]   cmd [8];
+    vcq_ref_command seen [8];
+    int             baseline;
+    int             issued;
+    longint         window;
+    int             free_tag;
+    int             strays;
+
+    watchdog_ns = 150000;
+    bring_up(8);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 24;
+
+    // Acknowledgements out of order and late
+    background(8, 0);
+    for (int i = 0; i < 4; i++) begin
+      cmd[i] = make_command(0);
+      pipeline.delay_by_address[address_of(cmd[i])] = 45 - 8 * i + (i == 1 ? 12 : 0);
+      fetch.push(0, cmd[i]);
+    end
+    cmd[4] = make_sync(0);
+    fetch.push(0, cmd[4]);
+    wait_command(cmd[4], seen[4]);
+    wait_completed(seen[4]);
+    $display("syncs: sync after four commands acknowledged 21 to 45 cycles late, out of order, completed at cycle %0d", seen[4].complete_cycle);
+
+    // Two syncs of one queue with cpl_ready held low (DR-5)
+    background(8, 1);
+    wait_cycles(50);
+    cpl_ready_low = 1'b1;
+    cmd[0] = make_sync(1);
+    cmd[1] = make_sync(1);
+    cmd[2] = make_command(1);
+    fetch.push(1, cmd[0]);
+    fetch.push(1, cmd[1]);
+    fetch.push(1, cmd[2]);
+    wait_command(cmd[2], seen[2]);
+    wait_cycles(80);
+    if (!cpl_valid)
+      fail("cpl_valid low 80 cycles after a sync with nothing outstanding");
+    reg_expect(REG_QSTAT + 14'(4 * 1), 32'h0000_0102, 32'hFFFF_FFFF,
+               "queue 1 with its first sync complete and held, the second and a command in the buffer");
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0007, "unit with a sync pending");
+    if (seen[2].offered)
+      fail("a command behind the second sync issued while the first sync's completion was held");
+    cpl_ready_low = 1'b0;
+    wait_issued(seen[2]);
+    $display("syncs: two syncs of queue 1 with cpl_ready low for 80 cycles, each completion with its own address and data");
+
+    // TLBI x, SYNC s1, TLBI y, SYNC s2 with late acknowledgements while
+    // other queues stream (DR-4)
+    // Other queues carry no syncs here, so that every slot they use is
+    // an issue
+    background_sync_percent = 0;
+    background(8, 2);
+    wait_cycles(60);
+    cmd[0] = make_command(2, -1, OP_TLBI_NH_VA);
+    cmd[1] = make_sync(2);
+    cmd[2] = make_command(2, -1, OP_TLBI_NH_VA);
+    cmd[3] = make_sync(2);
+    cmd[4] = make_command(2, -1, OP_TLBI_NH_ASID);
+    pipeline.delay_by_address[address_of(cmd[0])] = 40;
+    pipeline.delay_by_address[address_of(cmd[2])] = 40;
+    for (int i = 0; i < 5; i++)
+      fetch.push(2, cmd[i]);
+    wait_command(cmd[3], seen[3]);
+    wait_cycles(10);
+    baseline = model.issued_total;
+    window   = cycle;
+    wait_completed(seen[3]);
+    issued   = model.issued_total - baseline;
+    if (cycle - window < 20)
+      fail("bench: the second sync completed too soon for the throughput window");
+    else if (real'(issued) / real'(cycle - window) < 0.9)
+      fail($sformatf("the unit issued %0d commands in the %0d cycles that queue 2 held its second sync at the head (%0.3f per cycle, 0.900 needed)",
+                     issued, cycle - window, real'(issued) / real'(cycle - window)));
+    $display("syncs: TLBI, SYNC, TLBI, SYNC of queue 2 with acks 40 cycles late, the unit issued %0.3f commands per cycle meanwhile",
+             real'(issued) / real'(cycle - window));
+    background_sync_percent = 10;
+
+    // Stray acknowledgements (DR-7)
+    background_stop();
+    wait_quiet();
+    strays = model.stray_seen;
+    pipeline.inject(7, cycle + 3);
+    wait_cycles(6);
+    cmd[0] = make_command(3);
+    pipeline.delay_by_address[address_of(cmd[0])] = 10;
+    fetch.push(3, cmd[0]);
+    wait_command(cmd[0], seen[0]);
+    wait_issued(seen[0]);
+    pipeline.inject(seen[0].tag, seen[0].issue_cycle + 16);
+    wait_quiet();
+    reg_check(REG_STRAY_ACK);
+
+    // An acknowledgement at the edge that allocates its tag is a stray.
+    // With 31 tags outstanding the free one is known.
+    pipeline.hold = 1'b1;
+    for (int i = 0; i < 31; i++)
+      fetch.push(3 + i % 2, make_command(3 + i % 2));
+    while (model.outstanding() < 31)
+      wait_cycles(1);
+    wait_cycles(10);
+    free_tag = -1;
+    for (int t = 0; t < TAGS; t++)
+      if (model.tag_owner[t] == null)
+        free_tag = t;
+    cmd[0] = make_command(5);
+    cmd[1] = make_sync(5);
+    fetch.push(5, cmd[0]);
+    fetch.push(5, cmd[1]);
+    wait_command(cmd[0], seen[0]);
+    pipeline.inject(free_tag, seen[0].accept_cycle + 7);
+    wait_command(cmd[1], seen[1]);
+    wait_cycles(40);
+    if (seen[1].completed)
+      fail("sync completed while its queue's command still held the tag acknowledged at its allocation");
+    if (!seen[0].issued || seen[0].tag != free_tag)
+      $display("syncs: the command took tag %0d instead of the free tag %0d", seen[0].tag, free_tag);
+    pipeline.hold = 1'b0;
+    wait_completed(seen[1]);
+    wait_quiet();
+    reg_check(REG_STRAY_ACK);
+    $display("syncs: %0d stray acknowledgements counted and ignored, one of them at the allocating edge of tag %0d",
+             model.stray_seen - strays, free_tag);
+
+    // Acknowledgement at the edge of a sync hand-off, one cycle before
+    // and one after
+    for (int offset = 6; offset <= 8; offset++) begin
+      wait_quiet();
+      cmd[0] = make_command(6);
+      pipeline.delay_by_address[address_of(cmd[0])] = 500;
+      fetch.push(6, cmd[0]);
+      wait_command(cmd[0], seen[0]);
+      wait_issued(seen[0]);
+      wait_cycles(3);
+      cmd[1] = make_sync(6);
+      fetch.push(6, cmd[1]);
+      wait_command(cmd[1], seen[1]);
+      pipeline.retime(seen[0].tag, seen[1].accept_cycle + offset);
+      wait_completed(seen[1], 40);
+      if (seen[1].complete_cycle > seen[1].accept_cycle + offset + 12)
+        fail($sformatf("sync completed %0d cycles after the acknowledgement %0d cycles after its acceptance",
+                       seen[1].complete_cycle - seen[1].accept_cycle - offset, offset));
+    end
+    $display("syncs: acknowledgement 6, 7 and 8 cycles after the sync's acceptance, the hand-off edge being 7");
+
+    // Completions leave in the order in which their syncs became complete
+    wait_quiet();
+    cpl_ready_low = 1'b1;
+    completion_log.delete();
+    cmd[0] = make_command(4);
+    cmd[1] = make_sync(4);
+    cmd[2] = make_command(5);
+    cmd[3] = make_sync(5);
+    cmd[4] = make_sync(6);
+    pipeline.delay_by_address[address_of(cmd[0])] = 60;
+    pipeline.delay_by_address[address_of(cmd[2])] = 30;
+    fetch.push(4, cmd[0]);
+    fetch.push(4, cmd[1]);
+    fetch.push(5, cmd[2]);
+    fetch.push(5, cmd[3]);
+    fetch.push(6, cmd[4]);
+    wait_cycles(120);
+    cpl_ready_low = 1'b0;
+    wait_quiet();
+    if (completion_log.size() != 3)
+      fail($sformatf("%0d completions where 3 were held", completion_log.size()));
+    else if (completion_log[0].queue != 6 || completion_log[1].queue != 5 || completion_log[2].queue != 4)
+      fail($sformatf("completions left for queues %0d, %0d, %0d; they became complete for queues 6, 5, 4",
+                     completion_log[0].queue, completion_log[1].queue, completion_log[2].queue));
+    $display("syncs: three held completions left in the order in which they became complete");
+
+    finish_run("late and reordered acknowledgements, two syncs of a queue with cpl_ready low, TLBI/SYNC/TLBI/SYNC with other queues streaming, stray acknowledgements including one at the allocating edge, acknowledgement at the hand-off edge, completion order");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets, each alone, in mid-traffic
+  // ----------------------------------------------------------------
+
+  bit access_done = 1'b0;
+
+  task automatic core_reset_pulse(real offset, int hold, real release_offset, bit offer_after);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    background_stop();
+    fetch.flush();
+    repeat (hold) @(posedge core_clk);
+    // A command waits at the ingress from the first edge after release
+    if (offer_after)
+      fetch.push(0, make_command(0));
+    #(release_offset);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_resets();
+    real offsets [5] = '{0.1, 0.3, 0.5, 0.75, 0.95};
+    logic [31:0] data;
+    int core_resets = 0;
+    int mgmt_resets = 0;
+
+    watchdog_ns = 250000;
+    bring_up(4);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 30;
+    cpl_ready_percent  = 80;
+
+    // Core reset alone
+    for (int i = 0; i < 5; i++) begin
+      background(4);
+      wait_cycles(150 + random.range(0, 100));
+      // A write raised just before the reset, and one raised during it
+      access_done = 1'b0;
+      if (i == 1)
+        fork
+          begin
+            register_write(REG_QCFG + 14'(4 * 20), 32'h0000_0329);
+            access_done = 1'b1;
+          end
+        join_none
+      else if (i == 3)
+        fork
+          begin
+            wait (!core_rst_n);
+            wait_mgmt(1);
+            register_write(REG_QCFG + 14'(4 * 21), 32'h0000_052B);
+            access_done = 1'b1;
+          end
+        join_none
+      else
+        access_done = 1'b1;
+      if (i == 1)
+        wait_mgmt(2);
+      core_reset_pulse(offsets[i] * core_period, 6 + i, random.range(1, 9) * core_period / 10.0, 1'b1);
+      core_resets++;
+
+      // Register access in the first management cycle after the release
+      reg_check(REG_ID);
+      while (!access_done)
+        wait_cycles(1);
+      wait_init_done();
+      if (!in_valid || in_ready)
+        fail("the command offered since the release was not held at the ingress until CTRL.EN");
+      check_reset_values();
+      if (i == 1)
+        reg_check(REG_QCFG + 14'(4 * 20), 20);
+      if (i == 3)
+        reg_check(REG_QCFG + 14'(4 * 21), 21);
+      configure(4);
+      register_write(REG_CTRL, 32'd1);
+      wait_cycles(50);
+      if (in_valid && fetch.offer_queue == 0 && model.accepted_count[0] == 0)
+        fail("the command offered since the release was not accepted after CTRL.EN");
+      $display("resets: core reset %0d asserted %0.2f ns into a cycle, ports idle from the third edge, state cleared and restored",
+               i, offsets[i] * core_period);
+    end
+
+    // Management reset alone
+    background(4);
+    for (int j = 0; j < 3; j++) begin
+      wait_cycles(100);
+      access_done = 1'b0;
+      fork
+        begin
+          register_write(REG_QCFG + 14'(4 * 2), {1'b0, 19'd0, 4'(3 + j), 8'(20 + j)});
+          access_done = 1'b1;
+        end
+      join_none
+      case (j)
+        0: wait_mgmt(1);
+        1: begin
+          while (!reg_ack)
+            @(posedge mgmt_clk);
+        end
+        default: wait_mgmt(3);
+      endcase
+      #(mgmt_period * (0.15 + 0.3 * j));
+      mgmt_rst_n = 1'b0;
+      wait_mgmt(3);
+      #(mgmt_period * 0.35);
+      mgmt_rst_n = 1'b1;
+      mgmt_resets++;
+      while (!access_done)
+        @(posedge mgmt_clk);
+
+      // Access in the first cycle after the release
+      register_write(REG_QCFG + 14'(4 * 2), {1'b0, 19'd0, 4'(7 + j), 8'(30 + j)});
+      reg_check(REG_QCFG + 14'(4 * 2), 2);
+      reg_check(REG_ID);
+      $display("resets: management reset %0d in a register write, command flow untouched", j);
+    end
+
+    finish_run($sformatf("%0d core resets asserted at points across a cycle with traffic, syncs and register writes in flight; %0d management resets in a register write; accesses in the first cycle after each release",
+                         core_resets, mgmt_resets));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+
+  task automatic run_regport();
+    logic [25:0] entry;
+    int          q;
+    int          count;
+
+    watchdog_ns = 200000;
+    bring_up(8);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 20;
+    reg_check(REG_STATUS);
+
+    // Ingress closed while CTRL.EN is clear
+    register_write(REG_CTRL, 32'd0);
+    in_ready_must_be_low = 1'b1;
+    fetch.push(0, make_command(0));
+    wait_cycles(40);
+    reg_check(REG_CTRL);
+    in_ready_must_be_low = 1'b0;
+    register_write(REG_CTRL, 32'd1);
+    wait_until_accepted(0);
+
+    // Table writes in mid-traffic
+    background(8);
+    background_sync_percent = 5;
+    wait_cycles(100);
+    for (int i = 0; i < 3; i++) begin
+      entry = {5'(random.word()), 1'b1, 20'(random.word())};
+      vsid_data[1][i] = entry;
+      table_write(SEL_VSID, vsid_index(1, i), {6'd0, entry});
+      entry = {9'(random.word()), 1'b1, 16'(random.word())};
+      vasid_data[0][i + 1] = entry;
+      table_write(SEL_VASID, vasid_index(0, i + 1), {6'd0, entry});
+      owner_vmid[3 + i] = 16'(random.word());
+      owner_write(3 + i);
+      wait_cycles(30);
+    end
+
+    // Table reads
+    table_check(SEL_VSID, vsid_index(1, 0));
+    table_check(SEL_VSID, vsid_index(1, 0), 1'b1);
+    table_check(SEL_VASID, vasid_index(0, 2));
+    table_check(SEL_VASID, vasid_index(0, 2), 1'b1);
+    table_check(SEL_OWNER, 4);
+    table_check(SEL_PROGRESS, 2);
+
+    // Queue configuration with clamping, on queues without traffic
+    register_write(REG_QCFG + 14'(4 * 20), 32'h0000_0000);
+    reg_check(REG_QCFG + 14'(4 * 20), 20);
+    register_write(REG_QCFG + 14'(4 * 21), 32'h7FFF_F5C8);
+    reg_check(REG_QCFG + 14'(4 * 21), 21);
+    register_write(REG_QCFG + 14'(4 * 22), 32'h0000_0F05);
+    reg_check(REG_QCFG + 14'(4 * 22), 22);
+    register_write(REG_QCFG + 14'(4 * 23), 32'h0000_0280);
+    reg_check(REG_QCFG + 14'(4 * 23), 23);
+    register_write(REG_QCFG + 14'(4 * 24), 32'h0000_0128);
+    reg_check(REG_QCFG + 14'(4 * 24), 24);
+    for (int i = 20; i < 25; i++)
+      register_write(REG_QCFG + 14'(4 * i), 32'h0000_0110);
+
+    // Command index and a stop written by the hypervisor
+    owner_vmid[20] = 16'h2020;
+    owner_write(20);
+    register_write(REG_QINDEX + 14'(4 * 20), 32'hFFFF_ABCD);
+    reg_check(REG_QINDEX + 14'(4 * 20), 20);
+    for (int i = 0; i < 3; i++)
+      fetch.push(20, make_command(20));
+    wait_until_accepted(20);
+    wait_cycles(30);
+    reg_check(REG_QINDEX + 14'(4 * 20), 20);
+    register_write(REG_QCFG + 14'(4 * 20), 32'h8000_0110);
+    count = model.dropped_count;
+    for (int i = 0; i < 2; i++)
+      fetch.push(20, make_command(20));
+    fetch.push(20, make_sync(20));
+    wait_until_accepted(20);
+    wait_cycles(30);
+    reg_check(REG_QSTAT + 14'(4 * 20), 20);
+    reg_check(REG_QINDEX + 14'(4 * 20), 20);
+    if (model.dropped_count - count != 3)
+      fail("bench: three commands of queue 20 expected to be dropped");
+    register_write(REG_QCFG + 14'(4 * 20), 32'h0000_0110);
+    for (int i = 0; i < 2; i++)
+      fetch.push(20, make_command(20));
+    wait_until_accepted(20);
+
+    // Counters
+    background_stop();
+    wait_quiet();
+    for (int i = 0; i < 3; i++)
+      pipeline.inject(random.range(0, TAGS - 1), cycle + 3 + 2 * i);
+    table_write(SEL_VSID, vsid_index(2, 4), vcq_ref_code::encode(vsid_data[2][4]) ^ 32'h0000_0020, 32'd0, 1'b1);
+    fetch.push(2, make_command(2, 4, OP_CFGI_STE));
+    fetch.push(2, make_command(2, 4, OP_ATC_INV));
+    wait_quiet();
+    reg_check(REG_STRAY_ACK);
+    reg_check(REG_ECC_COUNT);
+    register_write(REG_STRAY_ACK, 32'h1234_5678);
+    register_write(REG_ECC_COUNT, 32'd0);
+    reg_check(REG_STRAY_ACK);
+    reg_check(REG_ECC_COUNT);
+
+    // Read-only, undefined and out-of-range addresses
+    register_write(REG_ID, 32'h0000_0000);
+    reg_check(REG_ID);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS);
+    register_write(14'h0018, 32'hFFFF_FFFF);
+    reg_check(14'h0018);
+    reg_check(14'h001C);
+    reg_check(14'h0030);
+    reg_check(14'h0100);
+    reg_check(14'h0A00);
+    reg_check(14'h3FFC);
+    reg_check(REG_QCFG + 14'(4 * QUEUES));
+    reg_check(REG_QSTAT + 14'(4 * 127));
+    reg_check(REG_QINDEX + 14'(4 * QUEUES));
+    register_write(REG_TBL_ADDR, 32'hFFFF_FFFF);
+    reg_check(REG_TBL_ADDR);
+    register_write(REG_TBL_LO, 32'hA5A5_5A5A);
+    reg_check(REG_TBL_LO);
+    register_write(REG_TBL_HI, 32'h0F0F_F0F0);
+    reg_check(REG_TBL_HI);
+    for (q = 0; q < 8; q++) begin
+      reg_check(REG_QCFG + 14'(4 * q), q);
+      reg_check(REG_QSTAT + 14'(4 * q), q);
+      reg_check(REG_QINDEX + 14'(4 * q), q);
+    end
+
+    // Weighted round-robin: the buffer fills behind a held issue port,
+    // then drains in runs of WEIGHT entries, queues in ascending order
+    check_round_robin();
+
+    finish_run($sformatf("CTRL.EN, map, vASID map and owner writes in mid-traffic (%0d commands accepted while a write was in flight, %0d of them saw the new entry, slot order held), table reads raw and corrected, QCFG clamping, QINDEX, STOP written by the hypervisor, counters, read-only and undefined addresses, weighted round-robin order",
+                         model.window_commands, model.window_new));
+  endtask
+
+  task automatic check_round_robin();
+    int weights [4] = '{1, 2, 3, 1};
+    int left [4];
+    int run_queue;
+    int run_length;
+    int runs;
+    int expected_next;
+
+    for (int i = 0; i < 4; i++) begin
+      register_write(REG_QCFG + 14'(4 * i), {1'b0, 19'd0, 4'(weights[i]), 8'd16});
+      left[i] = 9;
+    end
+    pipeline.ready_low = 1'b1;
+    for (int k = 0; k < 9; k++)
+      for (int i = 0; i < 4; i++)
+        fetch.push(i, make_command(i));
+    while (!fetch.idle())
+      wait_cycles(1);
+    wait_cycles(30);
+    issue_log.delete();
+    log_issues = 1'b1;
+    pipeline.ready_low = 1'b0;
+    wait_quiet();
+    log_issues = 1'b0;
+
+    run_queue  = -1;
+    run_length = 0;
+    runs       = 0;
+    for (int n = 0; n <= issue_log.size(); n++) begin
+      if (n == issue_log.size() || issue_log[n] != run_queue) begin
+        if (run_queue >= 0) begin
+          left[run_queue] -= run_length;
+          if (run_length > weights[run_queue])
+            fail($sformatf("queue %0d served %0d entries in a row with WEIGHT %0d", run_queue, run_length, weights[run_queue]));
+          if (runs > 0 && run_length < weights[run_queue] && left[run_queue] > 0)
+            fail($sformatf("queue %0d served %0d entries in a row with WEIGHT %0d and %0d more waiting",
+                           run_queue, run_length, weights[run_queue], left[run_queue]));
+          runs++;
+          if (n < issue_log.size()) begin
+            expected_next = -1;
+            for (int step = 1; step <= 4 && expected_next < 0; step++)
+              if (left[(run_queue + step) % 4] > 0)
+                expected_next = (run_queue + step) % 4;
+            if (issue_log[n] != expected_next)
+              fail($sformatf("after queue %0d the arbiter served queue %0d, expected queue %0d", run_queue, issue_log[n], expected_next));
+          end
+        end
+        if (n < issue_log.size()) begin
+          run_queue  = issue_log[n];
+          run_length = 1;
+        end
+      end else begin
+        run_length++;
+      end
+    end
+    $display("regport: %0d commands of four queues with weights 1, 2, 3, 1 drained in %0d runs", issue_log.size(), runs);
+    for (int i = 0; i < 4; i++)
+      register_write(REG_QCFG + 14'(4 * i), 32'h0000_0110);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Memory test during traffic
+  // ----------------------------------------------------------------
+
+  realtime bist_done_time = 0.0;
+
+  // March C- ends with every word zero
+  always @(posedge bist_done)
+    if (monitor_on && model.bist_running) begin
+      bist_done_time = $realtime;
+      model.memory_test_end();
+    end
+
+  // Drained: nothing left in the unit, whatever waits at the ingress
+  task automatic wait_drained(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!(model.empty() && pipeline.pending() == 0 && cycle - last_accept_cycle > 20
+             && cycle - last_activity_cycle > 4)) begin
+      wait_cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("unit not drained %0d cycles after a memory test start", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic bist_cycle(bit from_pin);
+    logic [31:0] data;
+    realtime     access_time;
+    int          waited;
+    int          issued;
+    int          tags_at_start;
+
+    background(8);
+    wait_cycles(200);
+    bist_done_time = 0;
+    issued         = model.issued_total;
+    tags_at_start  = model.outstanding();
+    if (from_pin) begin
+      #(core_period * 0.37);
+      bist_start = 1'b1;
+      model.memory_test_start();
+      wait_cycles(6);
+    end else begin
+      register_write(REG_CTRL, 32'h0000_0003);
+    end
+    in_ready_must_be_low = 1'b1;
+    if (bist_done)
+      fail("bist_done still high after a new start");
+
+    // Every command accepted before the start drains, then nothing issues
+    background_stop();
+    wait_drained();
+    $display("bist: %0d commands issued after the start was asked for, with %0d tags outstanding then", model.issued_total - issued, tags_at_start);
+
+    // During the test
+    reg_check(REG_CTRL);
+    register_read(REG_STATUS, data);
+    if (!data[1] && !bist_done)
+      fail($sformatf("STATUS 0x%08h shows no memory test running", data));
+    register_write(REG_TBL_ADDR, {18'd0, 2'(SEL_OWNER), 1'b0, 11'd3});
+    register_write(REG_TBL_CMD, 32'd0);
+    access_time = host.ack_time;
+    if (bist_done_time == 0 || access_time < bist_done_time)
+      fail($sformatf("table access acknowledged at %0.1f ns, before the memory test ended at %0.1f ns", access_time, bist_done_time));
+    waited = 0;
+    while (!bist_done) begin
+      wait_cycles(1);
+      if (++waited > 20000) begin
+        fail("bist_done never rose");
+        break;
+      end
+    end
+    reg_check(REG_TBL_LO);
+    if (bist_fail)
+      fail("bist_fail high after a memory test of fault-free macros");
+    reg_check(REG_BIST);
+    reg_check(REG_CTRL);
+    if (from_pin)
+      bist_start = 1'b0;
+
+    // Tables read zero, and the ingress stays shut until CTRL.EN
+    table_check(SEL_OWNER, 5);
+    table_check(SEL_PROGRESS, 5);
+    table_check(SEL_VSID, vsid_index(3, 2), 1'b1);
+    table_check(SEL_VASID, vasid_index(2, 1), 1'b1);
+    fetch.push(1, make_command(1));
+    configure(8);
+    for (int q = 0; q < 8; q++) begin
+      register_write(REG_QCFG + 14'(4 * q), 32'h0000_0110);
+      register_write(REG_QINDEX + 14'(4 * q), 32'd0);
+    end
+    wait_cycles(20);
+    if (!in_valid)
+      fail("bench: no command waiting at the ingress before CTRL.EN");
+    in_ready_must_be_low = 1'b0;
+    register_write(REG_CTRL, 32'd1);
+    wait_until_accepted(1);
+  endtask
+
+  task automatic run_bist();
+    watchdog_ns = 200000;
+    bring_up(8);
+    pipeline.delay_min = 40;
+    pipeline.delay_max = 90;
+    cpl_ready_percent  = 80;
+    bist_cycle(1'b0);
+    $display("bist: memory test from CTRL during traffic passed");
+    bist_cycle(1'b1);
+    $display("bist: memory test from bist_start during traffic passed");
+    background(8);
+    wait_cycles(300);
+    finish_run("two memory tests started in mid-traffic, from CTRL and from bist_start: accepted commands drained intact, none issued during the test, table access held until the end, BIST register and pins, tables zero after, ingress shut until CTRL.EN");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Buffer: credit and capacity limits, back-to-back commands
+  // ----------------------------------------------------------------
+
+  task automatic run_buffer();
+    logic [31:0] data;
+    int          accepted;
+    int          held;
+
+    watchdog_ns = 150000;
+    bring_up(16);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 16;
+    latency_on = 1'b1;
+
+    // Back-to-back commands of one queue, and pairs one to three cycles
+    // apart, through an idle unit (DR-3)
+    for (int gap = 0; gap < 4; gap++) begin
+      wait_quiet();
+      if (gap == 0) begin
+        for (int i = 0; i < 4; i++)
+          fetch.push(5, make_command(5));
+      end else begin
+        fetch.push(5, make_command(5));
+        wait_cycles(gap + 1);
+        fetch.push(5, make_command(5));
+      end
+    end
+    wait_quiet();
+    latency_on = 1'b0;
+    if (latency_max > 8)
+      fail($sformatf("back-to-back commands of one queue took up to %0d cycles from ingress to issue", latency_max));
+    $display("buffer: back-to-back commands of one queue issued %0d to %0d cycles after acceptance", latency_min, latency_max);
+
+    // Credit stall of one queue with the skid register
+    register_write(REG_QCFG + 14'(4 * 3), 32'h0000_0108);
+    pipeline.ready_low = 1'b1;
+    fetch.burst_limit  = 16;
+    accepted = fetch.accepted_by_queue[3];
+    for (int i = 0; i < 14; i++)
+      fetch.push(3, make_command(3));
+    wait_cycles(100);
+    accepted = fetch.accepted_by_queue[3] - accepted;
+    if (accepted != 12)
+      fail($sformatf("queue 3 with credit 8 accepted %0d commands behind a held issue port, 12 expected", accepted));
+    if (in_ready)
+      fail("in_ready high while queue 3 has no credit");
+    register_read(REG_QSTAT + 14'(4 * 3), data);
+    if (data[7:0] != 8'd8)
+      fail($sformatf("QSTAT[3].OCCUPANCY %0d at the credit limit of 8", data[7:0]));
+    pipeline.ready_low = 1'b0;
+    fetch.burst_limit  = 4;
+    wait_quiet();
+    register_write(REG_QCFG + 14'(4 * 3), 32'h0000_0110);
+    $display("buffer: queue 3 with credit 8 accepted %0d commands before the stall, all issued in order", accepted);
+
+    // Full buffer behind a held issue port (DR-1)
+    pipeline.ready_low = 1'b1;
+    for (int k = 0; k < 20; k++)
+      for (int q = 0; q < 16; q++)
+        fetch.push(q, make_command(q));
+    while (in_ready_low_since < 0 || cycle - in_ready_low_since < 150)
+      wait_cycles(1);
+    held = in_unit_peak;
+    register_read(REG_STATUS, data);
+    if (data[15:8] != 8'd128)
+      fail($sformatf("STATUS shows %0d buffer entries in use with the buffer full", data[15:8]));
+    for (int q = 0; q < 4; q++) begin
+      register_read(REG_QSTAT + 14'(4 * q), data);
+      if (data[7:0] > 8'(model.credit[q]))
+        fail($sformatf("QSTAT[%0d].OCCUPANCY %0d above its credit %0d", q, data[7:0], model.credit[q]));
+    end
+    pipeline.ready_low = 1'b0;
+    wait_quiet();
+    $display("buffer: %0d commands held with the issue port closed, STATUS 128 entries", held);
+
+    finish_run($sformatf("back-to-back commands of one queue, credit stall with skid, full buffer with %0d commands held; no command lost or repeated and no queue above its credit",
+                         held));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Noisy neighbour: one queue blocked behind syncs, others streaming
+  // ----------------------------------------------------------------
+
+  task automatic run_neighbour();
+    logic [127:0]   atc;
+    logic [127:0]   s1;
+    logic [127:0]   s2;
+    vcq_ref_command atc_seen;
+    vcq_ref_command s2_seen;
+    int             baseline;
+    int             others;
+    longint         window_start;
+    longint         window_end;
+    real            rate;
+
+    watchdog_ns = 150000;
+    bring_up(QUEUES);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 20;
+    cpl_ready_percent  = 90;
+    register_write(REG_QCFG + 14'(4 * 5), 32'h0000_0108);
+
+    background(QUEUES, 5);
+    background_sync_percent = 0;
+    wait_cycles(300);
+
+    atc = make_command(5, 0, OP_ATC_INV);
+    s1  = make_sync(5);
+    s2  = make_sync(5);
+    pipeline.delay_by_address[address_of(atc)] = 1500;
+    fetch.push(5, atc);
+    fetch.push(5, s1);
+    fetch.push(5, s2);
+    for (int i = 0; i < 16; i++)
+      fetch.push(5, make_command(5));
+    wait_command(atc, atc_seen);
+    wait_command(s2, s2_seen);
+    wait_cycles(100);
+
+    window_start = cycle;
+    baseline = model.issued_total - model.issued_count[5];
+    in_ready_low_longest = 0;
+    wait_cycles(1000);
+    window_end = cycle;
+    others = model.issued_total - model.issued_count[5] - baseline;
+    rate   = real'(others) / real'(window_end - window_start);
+    if (rate < 0.9)
+      fail($sformatf("noisy neighbour: queue 5 (credit 8) holds sync S2 at its head behind S1, which waits for an ATC_INV acknowledged 1500 cycles after issue; the fetch engine holds queue 5's next command at the ingress once the queue reaches its credit, in_ready stayed low for up to %0d cycles, and the other 63 queues issued %0d commands in cycles %0d to %0d (%0.3f per cycle, 0.900 needed)",
+                     in_ready_low_longest, others, window_start, window_end, rate));
+    $display("neighbour: other queues issued %0.3f commands per cycle while queue 5 was blocked", rate);
+    finish_run($sformatf("queue 5 with credit 8 sent an ATC_INV acknowledged after 1500 cycles, two syncs and 16 commands while 63 queues streamed; others issued %0.3f per cycle in the window",
+                         rate));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Directed runs from the sync ordering models
+  // ----------------------------------------------------------------
+
+  // Cycle numbers of a scenario count from base, the edge at which its
+  // first command is accepted
+  longint base          = 0;
+  bit     scenario_log  = 1'b0;
+  bit     cpl_seen [longint];
+  int     scenarios_run = 0;
+
+  task automatic scenario_start();
+    core_reset_pulse(0.3 * core_period, 6, 0.5 * core_period, 1'b0);
+    wait_init_done();
+    owner_write(3);
+    owner_write(9);
+    register_write(REG_CTRL, 32'd1);
+    pipeline.delay_min      = 4;
+    pipeline.delay_max      = 4;
+    pipeline.ready_low_from = -1;
+    pipeline.ready_low_to   = -1;
+    cpl_low_from            = -1;
+    cpl_low_to              = -1;
+    wait_quiet();
+    base = cycle + 8;
+    cpl_seen.delete();
+    scenario_log = 1'b1;
+    scenarios_run++;
+  endtask
+
+  function logic [127:0] plan_at(longint at, int q, logic [127:0] cmd);
+    fetch.plan(base + at, q, cmd);
+    return cmd;
+  endfunction
+
+  function logic [127:0] tlbi(int q);
+    return make_command(q, 0, OP_TLBI_NH_VAA);
+  endfunction
+
+  function vcq_ref_command handle_of(logic [127:0] cmd);
+    if (accepted_by_address.exists(cmd[127:64]))
+      return accepted_by_address[cmd[127:64]];
+    return null;
+  endfunction
+
+  function longint issued_at(logic [127:0] cmd);
+    vcq_ref_command c;
+    c = handle_of(cmd);
+    return (c != null && c.issued) ? c.issue_cycle - base : -1;
+  endfunction
+
+  function longint completed_at(logic [127:0] cmd);
+    vcq_ref_command c;
+    c = handle_of(cmd);
+    return (c != null && c.completed) ? c.complete_cycle - base : -1;
+  endfunction
+
+  function void expect_at(string scenario, string what, longint seen, longint expected);
+    if (seen < 0)
+      fail($sformatf("scenario %s: %s never seen, expected in cycle %0d", scenario, what, expected));
+    else if (seen != expected)
+      fail($sformatf("scenario %s: %s in cycle %0d, expected in cycle %0d", scenario, what, seen, expected));
+  endfunction
+
+  function void expect_cpl(string scenario, longint first, longint last, bit level);
+    for (longint c = first; c <= last; c++)
+      if (cpl_seen.exists(base + c) && cpl_seen[base + c] != level)
+        fail($sformatf("scenario %s: cpl_valid %b in cycle %0d, expected %b in cycles %0d to %0d",
+                       scenario, cpl_seen[base + c], c, level, first, last));
+  endfunction
+
+  task automatic wait_offered(logic [127:0] cmd, output vcq_ref_command c);
+    int waited;
+    waited = 0;
+    c = handle_of(cmd);
+    while (c == null || !c.offered) begin
+      wait_cycles(1);
+      c = handle_of(cmd);
+      if (++waited > 500) begin
+        fail($sformatf("command 0x%032h never offered", cmd));
+        return;
+      end
+    end
+  endtask
+
+  task automatic scenario_end();
+    wait_quiet();
+    scenario_log = 1'b0;
+  endtask
+
+  task automatic run_scenarios();
+    logic [127:0]   c [34];
+    logic [127:0]   a;
+    logic [127:0]   b;
+    logic [127:0]   x;
+    logic [127:0]   y;
+    vcq_ref_command seen;
+    vcq_ref_command other;
+
+    watchdog_ns = 150000;
+    bring_up(16);
+
+    // 1 Head bypass, with two, three and four commands
+    scenario_start();
+    for (int n = 2; n <= 4; n++) begin
+      base = cycle + 8;
+      for (int k = 0; k < n; k++)
+        c[k] = plan_at(k, 3, tlbi(3));
+      wait_quiet();
+      for (int k = 0; k < n; k++)
+        expect_at("1", $sformatf("command %0d of %0d on iss_", k + 1, n), issued_at(c[k]), 8 + k);
+    end
+    scenario_end();
+
+    // 2 Back-to-back syncs of one queue
+    scenario_start();
+    a = plan_at(0, 3, make_sync(3));
+    b = plan_at(1, 3, make_sync(3));
+    scenario_end();
+    expect_at("2", "s1 on cpl_", completed_at(a), 10);
+    expect_cpl("2", 11, 14, 1'b0);
+    expect_at("2", "s2 on cpl_", completed_at(b), 15);
+
+    // 3 Second sync held behind an unaccepted completion
+    scenario_start();
+    cpl_low_from = base;
+    cpl_low_to   = base + 39;
+    a = plan_at(0, 3, make_sync(3));
+    b = plan_at(1, 3, make_sync(3));
+    x = plan_at(2, 3, tlbi(3));
+    for (int k = 0; k < 4; k++)
+      c[k] = plan_at(3 + k, 9, tlbi(9));
+    scenario_end();
+    for (int k = 0; k < 4; k++)
+      expect_at("3", $sformatf("queue 9 command %0d on iss_", k + 1), issued_at(c[k]), 11 + k);
+    expect_cpl("3", 9, 9, 1'b0);
+    expect_cpl("3", 10, 40, 1'b1);
+    expect_at("3", "s1 taken on cpl_", completed_at(a), 40);
+    expect_at("3", "x on iss_", issued_at(x), 44);
+    expect_at("3", "s2 on cpl_", completed_at(b), 45);
+
+    // 4 Sync at the head while the previous sync waits
+    scenario_start();
+    x = plan_at(0, 3, tlbi(3));
+    a = plan_at(1, 3, make_sync(3));
+    y = plan_at(2, 3, tlbi(3));
+    b = plan_at(3, 3, make_sync(3));
+    pipeline.delay_by_address[address_of(x)] = pipeline.NEVER;
+    pipeline.delay_by_address[address_of(y)] = pipeline.NEVER;
+    for (int k = 0; k < 20; k++) begin
+      c[k] = plan_at(4 + k, 9, tlbi(9));
+      pipeline.delay_by_address[address_of(c[k])] = 2;
+    end
+    wait_offered(x, seen);
+    pipeline.retime(seen.tag, base + 30);
+    wait_offered(y, seen);
+    pipeline.retime(seen.tag, base + 31);
+    scenario_end();
+    expect_at("4", "x on iss_", issued_at(x), 8);
+    expect_at("4", "y on iss_", issued_at(y), 10);
+    for (int k = 0; k < 20; k++)
+      expect_at("4", $sformatf("queue 9 command %0d on iss_", k + 1), issued_at(c[k]), 12 + k);
+    expect_at("4", "s1 on cpl_", completed_at(a), 33);
+    expect_at("4", "s2 on cpl_", completed_at(b), 38);
+    expect_cpl("4", 0, 32, 1'b0);
+
+    // 5 Sync with nothing outstanding
+    scenario_start();
+    a = plan_at(0, 3, make_sync(3));
+    scenario_end();
+    expect_cpl("5", 0, 9, 1'b0);
+    expect_at("5", "s on cpl_", completed_at(a), 10);
+
+    // 6 Tag still in the issue register at hand-off
+    scenario_start();
+    pipeline.ready_low_from = base;
+    pipeline.ready_low_to   = base + 19;
+    x = plan_at(0, 3, tlbi(3));
+    a = plan_at(1, 3, make_sync(3));
+    pipeline.delay_by_address[address_of(x)] = pipeline.NEVER;
+    wait_offered(x, seen);
+    expect_at("6", "x offered on iss_", seen.offer_cycle - base, 8);
+    pipeline.retime(seen.tag, base + 25);
+    scenario_end();
+    expect_at("6", "x taken on iss_", issued_at(x), 20);
+    expect_cpl("6", 0, 27, 1'b0);
+    expect_at("6", "s on cpl_", completed_at(a), 28);
+
+    // 7 Acknowledgement in the hand-off cycle
+    scenario_start();
+    x = plan_at(0, 3, tlbi(3));
+    a = plan_at(2, 3, make_sync(3));
+    pipeline.delay_by_address[address_of(x)] = pipeline.NEVER;
+    wait_offered(x, seen);
+    pipeline.retime(seen.tag, base + 9);
+    scenario_end();
+    expect_at("7", "x on iss_", issued_at(x), 8);
+    expect_at("7", "s on cpl_", completed_at(a), 12);
+
+    // 8 Stray acknowledgements
+    scenario_start();
+    pipeline.inject(17, base);
+    x = plan_at(2, 3, tlbi(3));
+    a = plan_at(20, 3, make_sync(3));
+    wait_offered(x, seen);
+    pipeline.inject(seen.tag, base + 16);
+    scenario_end();
+    expect_at("8", "x on iss_", issued_at(x), 10);
+    expect_at("8", "x acknowledged", seen.ack_cycle - base, 14);
+    expect_at("8", "s on cpl_", completed_at(a), 30);
+    reg_check(REG_STRAY_ACK);
+    if (model.stray_count != 2)
+      fail($sformatf("scenario 8: %0d strays counted by the model, 2 expected", model.stray_count));
+
+    // 9 Stray acknowledgement in the allocation cycle
+    scenario_start();
+    x = plan_at(0, 3, tlbi(3));
+    a = plan_at(1, 3, make_sync(3));
+    pipeline.delay_by_address[address_of(x)] = pipeline.NEVER;
+    pipeline.inject(0, base + 7);
+    wait_offered(x, seen);
+    pipeline.retime(seen.tag, base + 20);
+    scenario_end();
+    expect_at("9", "x on iss_", issued_at(x), 8);
+    expect_cpl("9", 0, 22, 1'b0);
+    expect_at("9", "s on cpl_", completed_at(a), 23);
+    reg_check(REG_STRAY_ACK);
+    if (model.stray_count != 1)
+      fail($sformatf("scenario 9: %0d strays counted by the model, 1 expected", model.stray_count));
+
+    // 10 Completion order across queues, then with cpl_ready low. With
+    // cpl_ready low through cycle 19, b can be taken at the end of cycle
+    // 20 at the earliest, and a follows in cycle 21.
+    for (int held = 0; held < 2; held++) begin
+      scenario_start();
+      if (held) begin
+        cpl_low_from = base + 12;
+        cpl_low_to   = base + 19;
+      end
+      x = plan_at(0, 3, tlbi(3));
+      a = plan_at(1, 3, make_sync(3));
+      b = plan_at(2, 9, make_sync(9));
+      pipeline.delay_by_address[address_of(x)] = 3;
+      scenario_end();
+      expect_at("10", "x on iss_", issued_at(x), 8);
+      expect_at("10", "b on cpl_", completed_at(b), held ? 20 : 12);
+      expect_at("10", "a on cpl_", completed_at(a), held ? 21 : 14);
+    end
+
+    // 11 Two syncs complete in one cycle
+    scenario_start();
+    x = plan_at(0, 3, tlbi(3));
+    a = plan_at(1, 3, make_sync(3));
+    b = plan_at(3, 9, make_sync(9));
+    pipeline.delay_by_address[address_of(x)] = 2;
+    scenario_end();
+    expect_at("11", "x on iss_", issued_at(x), 8);
+    if (!((completed_at(a) == 13 && completed_at(b) == 14) || (completed_at(a) == 14 && completed_at(b) == 13)))
+      fail($sformatf("scenario 11: completions in cycles %0d and %0d, expected 13 and 14", completed_at(a), completed_at(b)));
+
+    // 12 All tags outstanding
+    scenario_start();
+    for (int k = 0; k < 32; k++) begin
+      c[k] = plan_at(k, 3, tlbi(3));
+      pipeline.delay_by_address[address_of(c[k])] = pipeline.NEVER;
+    end
+    x = plan_at(32, 3, tlbi(3));
+    b = plan_at(33, 9, make_sync(9));
+    wait_offered(c[5], seen);
+    pipeline.retime(seen.tag, base + 50);
+    wait_offered(x, other);
+    wait_cycles(10);
+    pipeline.release_all();
+    scenario_end();
+    for (int k = 0; k < 32; k++)
+      expect_at("12", $sformatf("command %0d on iss_", k + 1), issued_at(c[k]), 8 + k);
+    expect_at("12", "z on iss_", issued_at(x), 52);
+    if (other != null && other.tag != seen.tag)
+      fail($sformatf("scenario 12: z took tag %0d, the only free tag was %0d", other.tag, seen.tag));
+    expect_at("12", "b on cpl_", completed_at(b), 55);
+
+    if (fetch.planned_late > 0)
+      fail($sformatf("bench: %0d planned commands found the previous one still waiting", fetch.planned_late));
+    finish_run($sformatf("the twelve directed runs of the sync ordering models in %0d starts from a core reset, with exact cycles for issue, acknowledgement and completion",
+                         scenarios_run));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(longint'(seed));
+    pipeline.reseed(seed);
+    fetch.reseed(seed);
+    make_tables();
+    $display("run %s seed %0d core_clk %0.3f ns mgmt_clk %0.1f ns", test, seed, core_period, mgmt_period);
+
+    // Both resets at power-up, released at odd points in the cycle
+    #(core_period * 7.3);
+    core_rst_n = 1'b1;
+    #(mgmt_period * 2.6);
+    mgmt_rst_n = 1'b1;
+    @(posedge mgmt_clk);
+
+    case (test)
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "errors":    run_errors();
+      "syncs":     run_syncs();
+      "resets":    run_resets();
+      "regport":   run_regport();
+      "bist":      run_bist();
+      "buffer":    run_buffer();
+      "neighbour": run_neighbour();
+      "scenarios": run_scenarios();
+      default: begin
+        fail($sformatf("unknown run %s", test));
+        finish_report("setup");
+      end
+    endcase
+  end
+
+endmodule
