@@ -139,10 +139,12 @@ Testbench runs are named by their plusargs.
        the next one waits in IN with ``in_ready`` low, and every other queue
        stops.
      - Medium
-     - Open. The fix needs a per-queue credit return to the fetch engine at
-       the west edge, with at least one entry reserved per queue, which
-       changes the fetch engine's interface.
-     - ``+test=neighbour``, listed as a miss until that interface changes
+     - A per-queue flag ``in_full`` at the west edge, high while fewer than
+       5 credits are free, and a turn rule for the fetch engine, so a
+       waiting queue stops only its own turns. The plan's port list gains
+       ``in_full[63:0]``. A buffer filled by several waiting queues still
+       stalls all, so the sum of their limits is kept below 128.
+     - ``+test=neighbour``
    * - R2-4
      - Asynchronous assertion of ``core_rst_n`` lowered ``cpl_valid`` and
        ``err_valid`` inside the fabric's setup window.

@@ -164,30 +164,19 @@ specification, section 8.4). The block's 2% static drop holds only with
 supply bumps at least that dense. The drop of the chip's own grid and
 package comes on top of it.
 
-7 Known limitation
-==================
+7 Credit flags and the shared buffer
+====================================
 
-One queue whose sync waits on a slow acknowledgement can fill its credit
-and hold the ingress of every queue. A case is given below for a queue with
-the minimum credit limit of 8.
+The fetch engine must keep to the turn rule of the VCQ block interface,
+section 5.2: it starts a turn of up to four commands of queue ``q`` only in
+a cycle in which ``in_full[q]`` is low. A queue whose commands wait, for
+example a sync behind a sync that waits on a slow acknowledgement, then
+stops only its own turns, and every other queue keeps its throughput. A
+fetch engine that ignores the flags meets the intake credit stall, which
+holds ``in_ready`` low for every queue until the waiting queue drains.
 
-1. Sync S1 of queue q is pending because the invalidation pipeline is slow
-   to acknowledge an earlier command of q.
-2. Sync S2 of q reaches the head of q and waits there until S1 has
-   completed and its completion write has been accepted.
-3. Further commands of q fill the buffer behind S2 until q holds 8 entries.
-4. The next command of q waits in the intake stage, ``in_ready`` stays low,
-   and no command of any other queue is accepted.
-
-Ingress resumes once S1 completes and its completion write is accepted,
-because S2 and the commands behind it then drain. The stall lasts until the
-last acknowledgement that S1 waits for has arrived, plus any time that
-``cpl_ready`` is low. A larger credit limit postpones the stall but does not
-remove it.
-
-The fix needs a per-queue credit return from the VCQ to the fetch engine at
-the west edge, so that the fetch engine presents only commands that have
-credit, with at least one buffer entry reserved for each queue. That is a
-change of the fetch engine's interface, and it is not made yet. Until then
-the testbench run ``+test=neighbour``, which checks that the other queues
-keep their throughput in this case, is listed as a miss.
+The credit limits may add up to more than the 128 buffer entries. If
+several queues that hold commands without issuing them fill the whole
+buffer, the total count still stalls every queue. The hypervisor keeps the
+sum of the ``CREDIT`` limits of queues that may block in this way below
+128.

@@ -27,6 +27,7 @@ Port                Dir    Width   Clock       Function
 ``in_ready``        out    1       core_clk    Command accepted; a flop output
 ``in_cmd``          in     128     core_clk    Guest command (section 2)
 ``in_queue``        in     6       core_clk    Queue number of the command
+``in_full``         out    64      core_clk    Per queue: no room for a turn of four commands
 ``iss_valid``       out    1       core_clk    Command offered to the invalidation pipeline
 ``iss_ready``       in     1       core_clk    Invalidation pipeline takes the command
 ``iss_cmd``         out    128     core_clk    Rewritten command
@@ -233,7 +234,32 @@ the issue register and the issue skid each hold one command, so at most
 ``CREDIT`` + 4 accepted commands of a queue, and 132 in all, wait for the
 issue port.
 
-5.2 Issue
+5.2 Queue credit at the west edge
+---------------------------------
+
+``in_full[q]`` is a flop output. It is high while fewer than 5 credits
+of queue ``q`` are free, counting every command of ``q`` that the buffer
+holds or that waits in the intake or skid register. Bits ``QUEUES`` and
+above are always high, and every bit is high while the core is in reset.
+During the initialization and while ``CTRL.EN`` is clear the flags follow
+the rule above, and ``in_ready`` holds the commands back.
+
+The fetch engine offers commands of one queue in turns of at most four.
+It starts a turn of queue ``q`` only in a cycle in which ``in_full[q]`` is
+low, and then offers the rest of that turn whatever ``in_full[q]`` does.
+A turn that starts so always finds credit, because at most one command of
+``q`` is accepted at the edge that sets the flag and is not yet counted in
+it. A queue whose commands wait (a sync behind a slowly acknowledged
+sync, for example) then holds ``in_ready`` low for no other queue. The
+credit stall of section 5.1 stays in place for a fetch engine that does not
+keep to the rule.
+
+The buffer is shared, and the credit limits may add up to more than 128.
+If queues that hold entries without issuing them fill the whole buffer,
+the total count still stalls every queue, so the hypervisor keeps the sum
+of the limits of queues that may block below 128.
+
+5.3 Issue
 ---------
 
 Commands of one queue issue in the order of acceptance. The order between
@@ -258,7 +284,7 @@ Without contention, a command accepted at the rising edge that ends cycle
 with ``iss_ready`` high it transfers at the edge that ends cycle 8. The
 ingress-to-issue latency is therefore 8 cycles.
 
-5.3 Sync and completion
+5.4 Sync and completion
 -----------------------
 
 A tag is outstanding from its issue until its acknowledgement. When a
@@ -281,7 +307,7 @@ is ignored and increments ``STRAY_ACK``. Each queue has at most one
 pending sync, and a second sync waits at the head of its queue until the
 first has transferred.
 
-5.4 Requests that meet
+5.5 Requests that meet
 ----------------------
 
 The table below gives the outcome wherever two requests can meet on one
@@ -293,7 +319,7 @@ Requests                                              Outcome
 Map or record write against a lookup in flight        Table accesses take a slot in command order: commands accepted before
                                                       the slot see the old entry, those after it the new one
 Append and pop on a one-entry list, same cycle        The head takes the appended entry; both commands issue in order
-Acknowledgement and sync hand-off, same cycle         The acknowledgement is applied first (section 5.3)
+Acknowledgement and sync hand-off, same cycle         The acknowledgement is applied first (section 5.4)
 Acknowledgement and allocation of the same tag        The acknowledgement is a stray, ignored and counted
 Two syncs of one queue                                The second waits at the head until the first completion transfers
 Register access during a core reset                   Held without acknowledge, served after the initialization

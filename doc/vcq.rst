@@ -71,7 +71,7 @@ pins. The assignment and the pin count of each edge are given below.
 =====  ===============================================  ====  ============
 Edge   Ports                                            Pins  Clock
 =====  ===============================================  ====  ============
-West   ``in_*``                                         136   core_clk
+West   ``in_*``                                         200   core_clk
 East   ``iss_*``, ``ack_*``                             141   core_clk
 North  ``cpl_*``, ``err_*``                             109   core_clk
 South  ``reg_*``                                        81    mgmt_clk
@@ -81,8 +81,8 @@ South  ``core_clk``, ``core_rst_n``, ``mgmt_clk``,      4     --
        ``mgmt_rst_n``
 =====  ===============================================  ====  ============
 
-The block has 524 pins. The busiest edge is the east, with 141 pins on an
-edge of about 119 um, which is one pin in 0.84 um against a 48 nm track
+The block has 588 pins. The busiest edge is the west, with 200 pins on an
+edge of about 123 um, which is one pin in 0.61 um against a 48 nm track
 pitch on M4. Pin count therefore never sets the outline.
 
 2.2 Port budgets
@@ -188,11 +188,12 @@ stopped queue never holds up the ingress of the others. A sync at the head
 of its queue takes the issue slot of its cycle and counts as a retired
 command.
 
-A queue out of credit holds the ingress of every queue, because its command
-waits in IN. With the fetch engine's usual order (section 3.4) this happens
-when a queue's commands pile up behind a sync that waits for an earlier
-sync of the same queue. That case is a known limitation, described in the
-VCQ integration notes.
+A queue out of credit would hold the ingress of every queue, because its
+command waits in IN. This happens when a queue's commands pile up behind a
+sync that waits for an earlier sync of the same queue. The per-queue flag
+``in_full`` therefore tells the fetch engine which queues have room for a
+turn of four, and a fetch engine that keeps to the turn rule never meets
+the credit stall (VCQ block interface, section 5.2).
 
 3.4 Credits and reservation
 ===========================
@@ -342,7 +343,7 @@ A sync stays pending until its completion write has been accepted
 at the head until then. Completions leave one per cycle, in the order in
 which their syncs became complete. An acknowledgement of a tag that is not
 outstanding is ignored and counted in ``STRAY_ACK``. The exact rules at the
-ports are given in the VCQ block interface, section 5.3.
+ports are given in the VCQ block interface, section 5.4.
 
 This ordering is the main protocol of the block, and it is model-checked
 before the tracker's RTL is written. The models, what they check, what

@@ -17,6 +17,7 @@ module vcq
   output logic          in_ready,
   input  logic [127:0]  in_cmd,
   input  logic [5:0]    in_queue,
+  output logic [63:0]   in_full,
 
   // East: issue and acknowledge
   output logic          iss_valid,
@@ -253,6 +254,9 @@ module vcq
   logic [5:0]             check_queue;
   logic                   credit_ok;
   logic                   charge;
+  logic                   head_waiting;
+  logic                   skid_waiting;
+  logic [5:0]             skid_queue;
 
   logic                   mr_valid;
   stage_t                 mr_stage;
@@ -328,6 +332,9 @@ module vcq
     .check_queue    (check_queue),
     .credit_ok      (credit_ok),
     .charge         (charge),
+    .head_waiting   (head_waiting),
+    .skid_waiting   (skid_waiting),
+    .skid_queue     (skid_queue),
     .owner_ren      (owner_ren),
     .owner_raddr    (owner_raddr),
     .owner_rdata    (owner_rdata),
@@ -429,6 +436,10 @@ module vcq
     .check_queue        (check_queue),
     .credit_ok          (credit_ok),
     .charge             (charge),
+    .head_waiting       (head_waiting),
+    .skid_waiting       (skid_waiting),
+    .skid_queue         (skid_queue),
+    .in_full            (in_full),
     .bw_queue           (bw_queue),
     .bw_stopped         (bw_stopped),
     .bw_index           (bw_index),

@@ -30,6 +30,11 @@ module vcq_intake
   input  logic          credit_ok,
   output logic          charge,
 
+  // Commands not yet charged
+  output logic          head_waiting,
+  output logic          skid_waiting,
+  output logic [5:0]    skid_queue,
+
   // Owner records
   output logic          owner_ren,
   output logic [5:0]    owner_raddr,
@@ -64,7 +69,6 @@ module vcq_intake
   logic          skid_valid;
   logic          skid_slot;
   logic          skid_range;
-  logic [5:0]    skid_queue;
   logic [127:0]  skid_cmd;
 
   logic          port_push;
@@ -190,6 +194,9 @@ module vcq_intake
 
   assign check_queue = head_queue;
   assign charge      = advance & !head_slot & !head_range;
+
+  assign head_waiting = head_valid & !head_slot & !head_range;
+  assign skid_waiting = skid_valid & !skid_slot & !skid_range;
 
   assign index_small = (tbl_index[10:6] == 5'd0);
   assign slot_owner  = head_slot & (tbl_sel == TBL_OWNER) & index_small;

@@ -35,6 +35,12 @@ module vcq_queue_state
   output logic                   credit_ok,
   input  logic                   charge,
 
+  // West: waiting commands and credit flags
+  input  logic                   head_waiting,
+  input  logic                   skid_waiting,
+  input  logic [5:0]             skid_queue,
+  output logic [63:0]            in_full,
+
   // BW: stop flag, index, release
   input  logic [5:0]             bw_queue,
   output logic                   bw_stopped,
@@ -55,6 +61,7 @@ module vcq_queue_state
   logic [QUEUES-1:0][7:0]  credit;
   logic [QUEUES-1:0]       stop;
   logic [QUEUES-1:0][7:0]  occupancy;
+  logic [QUEUES-1:0]       full;
   logic [QUEUES-1:0][15:0] index;
   logic [7:0]              total;
   logic [15:0]             bw_index_next;
@@ -121,6 +128,24 @@ module vcq_queue_state
         occupancy[queue] <= occupancy[queue] + 8'(charged) - 8'(released_is) - 8'(released_bw);
     end
 
+    // Full while fewer than five credits are free
+    logic       head_held;
+    logic       skid_held;
+    logic [8:0] demand;
+
+    assign head_held = head_waiting & (check_queue == 6'(queue));
+    assign skid_held = skid_waiting & (skid_queue == 6'(queue));
+    assign demand    = 9'(occupancy[queue]) + 9'(head_held) + 9'(skid_held) + 9'd5;
+
+    always_ff @(posedge clk) begin
+      if (!run)
+        full[queue] <= 1'b1;
+      else
+        full[queue] <= (demand > 9'(credit[queue]));
+    end
+
+    assign in_full[queue] = full[queue] | !run;
+
     // The index moves once per command of its own queue
     logic        index_write;
     logic        index_set;
@@ -147,6 +172,10 @@ module vcq_queue_state
     end
 
     assign index[queue] = index_value;
+  end
+
+  if (QUEUES < 64) begin : g_full_unused
+    assign in_full[63:QUEUES] = '1;
   end
 
   // ----------------------------------------------------------------

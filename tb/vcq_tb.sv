@@ -23,6 +23,7 @@ module vcq_tb;
   logic         in_ready;
   logic [127:0] in_cmd;
   logic [5:0]   in_queue;
+  logic [63:0]  in_full;
   logic         iss_valid;
   logic         iss_ready;
   logic [127:0] iss_cmd;
@@ -90,6 +91,7 @@ module vcq_tb;
     .in_ready   (in_ready),
     .in_cmd     (in_cmd),
     .in_queue   (in_queue),
+    .in_full    (in_full),
     .iss_valid  (iss_valid),
     .iss_ready  (iss_ready),
     .iss_cmd    (iss_cmd),
@@ -122,6 +124,7 @@ module vcq_tb;
     .clk      (core_clk),
     .reset_n  (core_rst_n),
     .in_ready (in_ready),
+    .in_full  (in_full),
     .in_valid (in_valid),
     .in_cmd   (in_cmd),
     .in_queue (in_queue)
@@ -243,6 +246,7 @@ module vcq_tb;
 
   always @(posedge core_rst_n) begin
     release_edges = 0;
+    since_release = 0;
     if (reset_edges < 3 && monitor_on)
       fail($sformatf("bench: core reset pulse of %0d edges is too short", reset_edges));
   end
@@ -263,6 +267,7 @@ module vcq_tb;
       ports_gated   = 1'b1;
       monitor_on    = 1'b1;
       model.core_reset();
+      flags_reset();
       prev_iss_valid = 1'b0;
       prev_cpl_valid = 1'b0;
     end
@@ -296,6 +301,8 @@ module vcq_tb;
       // Ingress
       if (in_valid && in_ready) begin
         c = model.accept(in_cmd, int'(in_queue), cycle);
+        if (c.outcome == OUT_DROP)
+          drop_list.push_back(c);
         last_accepted     = c;
         accepted_by_address[c.cmd[127:64]] = c;
         last_accept_cycle = cycle;
@@ -322,6 +329,7 @@ module vcq_tb;
         c = model.issue(iss_cmd, int'(iss_tag), cycle);
         last_activity_cycle = cycle;
         if (c != null) begin
+          retire(c);
           if (log_issues)
             issue_log.push_back(c.queue);
           if (latency_on) begin
@@ -343,6 +351,7 @@ module vcq_tb;
         c = model.complete(cpl_addr, cpl_data, cycle);
         last_activity_cycle = cycle;
         if (c != null) begin
+          retire(c);
           completion_log.push_back(c);
           if (latency_on && int'(cycle - c.accept_cycle) > sync_latency_max)
             sync_latency_max = int'(cycle - c.accept_cycle);
@@ -355,6 +364,7 @@ module vcq_tb;
         last_activity_cycle = cycle;
         error_events++;
         if (c != null) begin
+          retire(c);
           last_error = c;
           if (latency_on && int'(cycle - c.accept_cycle) > error_latency_max)
             error_latency_max = int'(cycle - c.accept_cycle);
@@ -382,6 +392,8 @@ module vcq_tb;
       end
     end
 
+    check_flags();
+
     prev_iss_valid = iss_valid && monitor_on && !ports_gated;
     prev_iss_ready = iss_ready;
     prev_iss_cmd   = iss_cmd;
@@ -393,6 +405,176 @@ module vcq_tb;
 
     -> monitored;
   end
+
+  // ================================================================
+  // Credit flags and the intake stall
+  // ================================================================
+
+  // Commands known from the ports to have left the buffer: issued,
+  // completed as a sync, rejected with an event, or dropped ahead of a
+  // later command seen at a port. Drops show at no port, but the
+  // pipeline up to the rewrite stage keeps acceptance order.
+  int             left_count [QUEUES] = '{default: 0};
+  vcq_ref_command drop_list [$];
+
+  // Bounds on the commands of each queue that in_full counts, taken
+  // after an edge for the flag set at that edge; -1 leaves a queue out
+  int     flag_low    [QUEUES];
+  int     flag_high   [QUEUES];
+  int     flag_credit [QUEUES] = '{default: -1};
+  bit     flag_wrong_low  [QUEUES] = '{default: 1'b0};
+  bit     flag_wrong_high [QUEUES] = '{default: 1'b0};
+  bit     flag_wrong_init = 1'b0;
+  int     since_release   = -1;
+  longint flag_checks     = 0;
+  longint flag_high_due   = 0;
+  longint flag_low_due    = 0;
+
+  // Upper bound on all commands in the unit over the last three edges
+  int     unit_bound [3] = '{default: 0};
+  bit     stall_seen     = 1'b0;
+  longint stall_watched  = 0;
+
+  // Register write in flight, for the table slot and the credit limits
+  bit          access_open    = 1'b0;
+  bit          access_write   = 1'b0;
+  logic [13:0] access_address = 14'd0;
+
+  function void retire(vcq_ref_command c);
+    if (c.queue < QUEUES)
+      left_count[c.queue]++;
+    while (drop_list.size() > 0 && drop_list[0].number < c.number) begin
+      if (drop_list[0].queue < QUEUES)
+        left_count[drop_list[0].queue]++;
+      void'(drop_list.pop_front());
+    end
+  endfunction
+
+  function void flags_reset();
+    for (int q = 0; q < QUEUES; q++) begin
+      left_count[q]  = model.accepted_count[q];
+      flag_credit[q] = -1;
+    end
+    drop_list.delete();
+    unit_bound = '{default: 0};
+  endfunction
+
+  function bit credit_written(int q);
+    return access_open && access_write && access_address == REG_QCFG + 14'(4 * q);
+  endfunction
+
+  function void check_flags();
+    bit          accepted_now;
+    int          total;
+    logic [63:0] new_low;
+    logic [63:0] new_high;
+    int          first_low;
+    int          first_high;
+
+    accepted_now = monitor_on && !ports_gated && in_valid && in_ready;
+
+    // Core reset: every flag high. During the initialization the flags
+    // follow the credit rule and in_ready holds the commands back.
+    if (since_release >= 0)
+      since_release++;
+    if (since_release > 256)
+      since_release = -1;
+    if (monitor_on && ports_gated) begin
+      if (in_full !== 64'hFFFF_FFFF_FFFF_FFFF && !flag_wrong_init)
+        fail($sformatf("in_full 0x%016h at cycle %0d, %s, when every flag must be high",
+                       in_full, cycle, ports_gated && release_edges < 0 ? "with the core reset asserted"
+                                       : $sformatf("%0d cycles after the core reset was released", since_release)));
+      flag_wrong_init = in_full !== 64'hFFFF_FFFF_FFFF_FFFF;
+    end else begin
+      flag_wrong_init = 1'b0;
+    end
+
+    // Flags set at the previous edge against its bounds, one report per
+    // edge for the queues that go wrong at it
+    new_low  = 64'd0;
+    new_high = 64'd0;
+    for (int q = 0; q < QUEUES; q++) begin
+      bit must_high;
+      bit must_low;
+      must_high = 1'b0;
+      must_low  = 1'b0;
+      if (flag_credit[q] >= 0 && flag_credit[q] == model.credit[q] && !credit_written(q)) begin
+        flag_checks++;
+        must_high = flag_credit[q] - flag_low[q] < 5;
+        must_low  = flag_credit[q] - flag_high[q] >= 5;
+        if (must_high)
+          flag_high_due++;
+        if (must_low)
+          flag_low_due++;
+        if (must_high && !in_full[q] && !flag_wrong_low[q]) begin
+          if (new_low == 64'd0)
+            first_low = q;
+          new_low[q] = 1'b1;
+        end
+        if (must_low && in_full[q] && !flag_wrong_high[q]) begin
+          if (new_high == 64'd0)
+            first_high = q;
+          new_high[q] = 1'b1;
+        end
+      end
+      flag_wrong_low[q]  = must_high && !in_full[q];
+      flag_wrong_high[q] = must_low && in_full[q];
+    end
+    if (new_low != 64'd0)
+      fail($sformatf("in_full[%0d] low at cycle %0d although the queue held at least %0d commands against its credit %0d at the edge that set it (queues 0x%016h)",
+                     first_low, cycle, flag_low[first_low], flag_credit[first_low], new_low));
+    if (new_high != 64'd0)
+      fail($sformatf("in_full[%0d] high at cycle %0d although the queue held at most %0d commands against its credit %0d at the edge that set it (queues 0x%016h)",
+                     first_high, cycle, flag_high[first_high], flag_credit[first_high], new_high));
+
+    // Bounds for the flags set at this edge, which do not count the
+    // command accepted at it. The issue register and its skid hold at
+    // most two commands that have left the buffer unseen. A sync stays
+    // in the buffer while the sync before it in its queue is pending.
+    total = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      int held;
+      int waiting;
+      held = model.accepted_count[q] - left_count[q];
+      total += held;
+      if (accepted_now && int'(in_queue) == q)
+        held--;
+      waiting = 0;
+      foreach (model.issue_list[q][i])
+        if (model.issue_list[q][i].accept_cycle < cycle)
+          waiting++;
+      waiting = waiting > 2 ? waiting - 2 : 0;
+      foreach (model.sync_list[q][i]) begin
+        vcq_ref_command s;
+        s = model.sync_list[q][i];
+        if (s.accept_cycle < cycle && s.gate_sync != null && !(s.gate_sync.completed && s.gate_sync.complete_cycle < cycle))
+          waiting++;
+      end
+      flag_low[q]  = waiting;
+      flag_high[q] = held;
+      flag_credit[q] = -1;
+      if (monitor_on && !ports_gated && reset_edges < 0 && core_rst_n && since_release < 0
+          && model.init_done && !model.bist_running && model.qcfg_known[q] && !credit_written(q))
+        flag_credit[q] = model.credit[q];
+    end
+    unit_bound[2] = unit_bound[1];
+    unit_bound[1] = unit_bound[0];
+    unit_bound[0] = total;
+
+    // Intake stall while every queue keeps to the turn rule
+    if (monitor_on && !ports_gated && reset_edges < 0 && core_rst_n && model.init_done && model.enable
+        && !model.bist_running && !fetch.ignore_full
+        && !(access_open && access_write && (access_address == REG_TBL_CMD || access_address == REG_CTRL))
+        && unit_bound[0] < BUFFER_ENTRIES && unit_bound[1] < BUFFER_ENTRIES && unit_bound[2] < BUFFER_ENTRIES) begin
+      stall_watched++;
+      if (!in_ready && !stall_seen)
+        fail($sformatf("in_ready low at cycle %0d with the unit enabled, at most %0d commands in it and no table access or memory test pending; the fetch engine keeps to the turn rule (offer of queue %0d: %b, in_full[%0d] %b)",
+                       cycle, unit_bound[0], fetch.offer_queue, in_valid, fetch.offer_queue, in_full[fetch.offer_queue]));
+      stall_seen = !in_ready;
+    end else begin
+      stall_seen = 1'b0;
+    end
+  endfunction
 
   always @(negedge core_clk)
     cpl_ready = !cpl_ready_low && !(cycle + 1 >= cpl_low_from && cycle + 1 <= cpl_low_to)
@@ -541,6 +723,9 @@ module vcq_tb;
     start = $realtime;
     if (write)
       model.write_begin(address, wdata);
+    access_write   = write;
+    access_address = address;
+    access_open    = 1'b1;
     host.access(write, address, wdata, rdata, aborted);
     if (host.timed_out)
       fail($sformatf("register %s 0x%04h got no acknowledge", write ? "write" : "read", address));
@@ -550,6 +735,7 @@ module vcq_tb;
       model.write_abort(address, wdata);
     else if (write)
       model.write_end(address, wdata);
+    access_open = 1'b0;
   endtask
 
   task automatic serve_check(logic [13:0] address, int q);
@@ -882,6 +1068,8 @@ module vcq_tb;
     end
     model.final_check();
     $display("SUMMARY %s: %s", test, summary);
+    $display("SUMMARY %s: in_full checked in %0d queue-cycles, high required in %0d and low in %0d; intake stall watched in %0d cycles",
+             test, flag_checks, flag_high_due, flag_low_due, stall_watched);
     $display("SUMMARY %s: %0d accepted, %0d issued, %0d syncs completed, %0d rejected, %0d dropped, %0d lost at resets, %0d stray acks, %0d corrected lookups, %0d cycles",
              test, model.accepted, model.issued_total, model.completed_total, model.rejected_count,
              model.dropped_count, model.lost_count, model.stray_seen, model.corrected_seen, cycle);
@@ -1287,6 +1475,10 @@ module vcq_tb;
     cmd[4] = make_sync(0);
     fetch.push(0, cmd[4]);
     wait_command(cmd[4], seen[4]);
+    if (seen[4] == null) begin
+      finish_report("queue 0 not accepted");
+      return;
+    end
     wait_completed(seen[4]);
     $display("syncs: sync after four commands acknowledged 21 to 45 cycles late, out of order, completed at cycle %0d", seen[4].complete_cycle);
 
@@ -1453,7 +1645,8 @@ module vcq_tb;
     background_stop();
     fetch.flush();
     repeat (hold) @(posedge core_clk);
-    // A command waits at the ingress from the first edge after release
+    // A command waits in the fetch engine from the release and is
+    // offered once its queue's flag falls
     if (offer_after)
       fetch.push(0, make_command(0));
     #(release_offset);
@@ -1507,7 +1700,7 @@ module vcq_tb;
         wait_cycles(1);
       wait_init_done();
       if (!in_valid || in_ready)
-        fail("the command offered since the release was not held at the ingress until CTRL.EN");
+        fail("the command waiting since the release was not offered once in_full[0] fell, or not held at the ingress until CTRL.EN");
       check_reset_values();
       if (i == 1)
         reg_check(REG_QCFG + 14'(4 * 20), 20);
@@ -1911,9 +2104,11 @@ module vcq_tb;
       fail($sformatf("back-to-back commands of one queue took up to %0d cycles from ingress to issue", latency_max));
     $display("buffer: back-to-back commands of one queue issued %0d to %0d cycles after acceptance", latency_min, latency_max);
 
-    // Credit stall of one queue with the skid register
+    // Credit stall of one queue with the skid register. The fetch
+    // engine ignores in_full here, so that the queue meets the stall.
     register_write(REG_QCFG + 14'(4 * 3), 32'h0000_0108);
     pipeline.ready_low = 1'b1;
+    fetch.ignore_full  = 1'b1;
     fetch.burst_limit  = 16;
     accepted = fetch.accepted_by_queue[3];
     for (int i = 0; i < 14; i++)
@@ -1930,6 +2125,7 @@ module vcq_tb;
     pipeline.ready_low = 1'b0;
     fetch.burst_limit  = 4;
     wait_quiet();
+    fetch.ignore_full  = 1'b0;
     register_write(REG_QCFG + 14'(4 * 3), 32'h0000_0110);
     $display("buffer: queue 3 with credit 8 accepted %0d commands before the stall, all issued in order", accepted);
 
@@ -1953,7 +2149,7 @@ module vcq_tb;
     wait_quiet();
     $display("buffer: %0d commands held with the issue port closed, STATUS 128 entries", held);
 
-    finish_run($sformatf("back-to-back commands of one queue, credit stall with skid, full buffer with %0d commands held; no command lost or repeated and no queue above its credit",
+    finish_run($sformatf("back-to-back commands of one queue, credit stall with skid with the fetch engine ignoring in_full for queue 3's 14 commands, full buffer with %0d commands held; no command lost or repeated and no queue above its credit",
                          held));
   endtask
 
@@ -1965,10 +2161,15 @@ module vcq_tb;
     logic [127:0]   atc;
     logic [127:0]   s1;
     logic [127:0]   s2;
+    logic [127:0]   after [16];
     vcq_ref_command atc_seen;
+    vcq_ref_command s1_seen;
     vcq_ref_command s2_seen;
+    vcq_ref_command seen;
     int             baseline;
     int             others;
+    int             held_peak;
+    int             waited;
     longint         window_start;
     longint         window_end;
     real            rate;
@@ -1991,24 +2192,67 @@ module vcq_tb;
     fetch.push(5, atc);
     fetch.push(5, s1);
     fetch.push(5, s2);
-    for (int i = 0; i < 16; i++)
-      fetch.push(5, make_command(5));
+    for (int i = 0; i < 16; i++) begin
+      after[i] = make_command(5);
+      fetch.push(5, after[i]);
+    end
     wait_command(atc, atc_seen);
+    wait_command(s1, s1_seen);
     wait_command(s2, s2_seen);
+    if (atc_seen == null || s1_seen == null || s2_seen == null) begin
+      finish_report("queue 5 not accepted");
+      return;
+    end
     wait_cycles(100);
 
+    // Throughput of the other queues while queue 5 waits
     window_start = cycle;
     baseline = model.issued_total - model.issued_count[5];
     in_ready_low_longest = 0;
-    wait_cycles(1000);
+    held_peak = 0;
+    for (int i = 0; i < 1000; i++) begin
+      wait_cycles(1);
+      if (model.accepted_count[5] - left_count[5] > held_peak)
+        held_peak = model.accepted_count[5] - left_count[5];
+    end
     window_end = cycle;
     others = model.issued_total - model.issued_count[5] - baseline;
     rate   = real'(others) / real'(window_end - window_start);
+    if (s1_seen.completed)
+      fail("bench: S1 of queue 5 completed inside the window, before the slow acknowledgement");
     if (rate < 0.9)
-      fail($sformatf("noisy neighbour: queue 5 (credit 8) holds sync S2 at its head behind S1, which waits for an ATC_INV acknowledged 1500 cycles after issue; the fetch engine holds queue 5's next command at the ingress once the queue reaches its credit, in_ready stayed low for up to %0d cycles, and the other 63 queues issued %0d commands in cycles %0d to %0d (%0.3f per cycle, 0.900 needed)",
-                     in_ready_low_longest, others, window_start, window_end, rate));
-    $display("neighbour: other queues issued %0.3f commands per cycle while queue 5 was blocked", rate);
-    finish_run($sformatf("queue 5 with credit 8 sent an ATC_INV acknowledged after 1500 cycles, two syncs and 16 commands while 63 queues streamed; others issued %0.3f per cycle in the window",
+      fail($sformatf("noisy neighbour: queue 5 (credit 8) holds sync S2 at its head behind S1, which waits for an ATC_INV acknowledged 1500 cycles after issue; the other 63 queues issued %0d commands in cycles %0d to %0d (%0.3f per cycle, 0.900 needed), in_ready stayed low for up to %0d cycles",
+                     others, window_start, window_end, rate, in_ready_low_longest));
+    $display("neighbour: other queues issued %0.3f commands per cycle while queue 5 was blocked with up to %0d commands in the unit, %0d of its commands still in the fetch engine",
+             rate, held_peak, fetch.waiting(5));
+
+    // Queue 5 drains in order once the acknowledgement arrives
+    wait_completed(s1_seen, 3000);
+    wait_completed(s2_seen, 200);
+    waited = 0;
+    while (fetch.waiting(5) > 0 || model.issue_list[5].size() > 0) begin
+      wait_cycles(1);
+      if (++waited > 1000) begin
+        fail($sformatf("queue 5: %0d commands still in the fetch engine and %0d not issued after 1000 more cycles",
+                       fetch.waiting(5), model.issue_list[5].size()));
+        break;
+      end
+    end
+    if (!atc_seen.acked || !s1_seen.completed || atc_seen.ack_cycle >= s1_seen.complete_cycle)
+      fail("queue 5: S1 did not complete after the acknowledgement of the ATC_INV before it");
+    if (s1_seen.completed && s2_seen.completed && s2_seen.complete_cycle <= s1_seen.complete_cycle)
+      fail($sformatf("queue 5: S2 completed at cycle %0d, not after S1 at cycle %0d", s2_seen.complete_cycle, s1_seen.complete_cycle));
+    for (int i = 0; i < 16; i++) begin
+      seen = handle_of(after[i]);
+      if (seen == null || !seen.issued)
+        fail($sformatf("queue 5: command %0d of 16 behind S2 never issued", i + 1));
+      else if (seen.issue_cycle <= s1_seen.complete_cycle)
+        fail($sformatf("queue 5: command %0d of 16 behind S2 issued at cycle %0d, before S1 completed at cycle %0d",
+                       i + 1, seen.issue_cycle, s1_seen.complete_cycle));
+    end
+    $display("neighbour: ATC_INV acknowledged at cycle %0d, S1 completed at %0d, S2 at %0d, queue 5's last command issued by cycle %0d",
+             atc_seen.ack_cycle, s1_seen.complete_cycle, s2_seen.complete_cycle, cycle);
+    finish_run($sformatf("queue 5 with credit 8 sent an ATC_INV acknowledged after 1500 cycles, two syncs and 16 commands while 63 queues streamed, the fetch engine keeping to the turn rule; others issued %0.3f per cycle in the window, queue 5 drained in order after the acknowledgement",
                          rate));
   endtask
 
@@ -2295,6 +2539,8 @@ module vcq_tb;
 
     if (fetch.planned_late > 0)
       fail($sformatf("bench: %0d planned commands found the previous one still waiting", fetch.planned_late));
+    if (fetch.planned_full > 0)
+      fail($sformatf("bench: %0d planned turns started while their queue's in_full was high", fetch.planned_full));
     finish_run($sformatf("the twelve directed runs of the sync ordering models in %0d starts from a core reset, with exact cycles for issue, acknowledgement and completion",
                          scenarios_run));
   endtask

@@ -10,6 +10,7 @@ module vcq_tb_fetch #(
   input  logic         clk,
   input  logic         reset_n,
   input  logic         in_ready,
+  input  logic [63:0]  in_full,
   output logic         in_valid,
   output logic [127:0] in_cmd,
   output logic [5:0]   in_queue
@@ -24,7 +25,11 @@ module vcq_tb_fetch #(
   int  burst_limit  = 4;
   int  gap_percent  = 0;
   bit  paused       = 1'b0;
+  bit  ignore_full  = 1'b0;
   bit  enable [QUEUES] = '{default: 1'b1};
+
+  // A turn that keeps to the credit rule has at most four commands
+  localparam int TURN_LIMIT = 4;
 
   vcq_tb_random random;
 
@@ -55,6 +60,7 @@ module vcq_tb_fetch #(
   logic [127:0] planned_cmd   [longint];
   int           planned_queue [longint];
   int           planned_late = 0;
+  int           planned_full = 0;
 
   initial
     random = new(64'd5);
@@ -92,7 +98,19 @@ module vcq_tb_fetch #(
     planned_queue[at_cycle] = q;
   endfunction
 
-  // Up to burst_limit commands of one queue, then the next queue in turn
+  function int turn_length();
+    if (ignore_full || burst_limit < TURN_LIMIT)
+      return burst_limit;
+    return TURN_LIMIT;
+  endfunction
+
+  function bit may_start(int q);
+    return ignore_full || !in_full[q];
+  endfunction
+
+  // Up to turn_length() commands of one queue, then the next queue in
+  // turn. A turn starts only in a cycle in which in_full of its queue
+  // is low, and once started it ends whatever the flag does.
   function void pick();
     int q;
     if (paused || offer)
@@ -100,13 +118,13 @@ module vcq_tb_fetch #(
     if (gap_percent > 0 && random.chance(gap_percent))
       return;
     q = -1;
-    if (burst < burst_limit && enable[current] && list[current].size() > 0)
+    if (burst > 0 && burst < turn_length() && enable[current] && list[current].size() > 0)
       q = current;
     else
       for (int step = 1; step <= QUEUES; step++) begin
         int candidate;
         candidate = (current + step) % QUEUES;
-        if (enable[candidate] && list[candidate].size() > 0) begin
+        if (enable[candidate] && list[candidate].size() > 0 && may_start(candidate)) begin
           q     = candidate;
           burst = 0;
           break;
@@ -118,6 +136,22 @@ module vcq_tb_fetch #(
     burst++;
     offer       = 1'b1;
     offer_cmd   = list[q].pop_front();
+    offer_queue = q;
+    offer_cycle = cycle + 1;
+  endfunction
+
+  // A planned command keeps its cycle, so a planned turn that starts
+  // while its queue's flag is high is counted for the run to report
+  function void take_planned(int q, logic [127:0] cmd);
+    if (q != current || burst == 0 || burst >= TURN_LIMIT) begin
+      if (!may_start(q))
+        planned_full++;
+      burst = 0;
+    end
+    current     = q;
+    burst++;
+    offer       = 1'b1;
+    offer_cmd   = cmd;
     offer_queue = q;
     offer_cycle = cycle + 1;
   endfunction
@@ -137,17 +171,13 @@ module vcq_tb_fetch #(
 
   // The next edge's offer is chosen half a cycle ahead. In reset the
   // engine keeps choosing, so that a command waiting at the release is
-  // offered from the first edge after it.
+  // offered in the first cycle in which its queue's flag is low.
   always @(negedge clk) begin
     if (planned_cmd.exists(cycle + 1)) begin
       if (offer)
         planned_late++;
-      else begin
-        offer       = 1'b1;
-        offer_cmd   = planned_cmd[cycle + 1];
-        offer_queue = planned_queue[cycle + 1];
-        offer_cycle = cycle + 1;
-      end
+      else
+        take_planned(planned_queue[cycle + 1], planned_cmd[cycle + 1]);
       planned_cmd.delete(cycle + 1);
       planned_queue.delete(cycle + 1);
     end else begin

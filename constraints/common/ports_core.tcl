@@ -9,7 +9,7 @@ set outside [at_mean_arrival core_clk]
 # West: ingress
 # ------------------------------------------------------------------
 set west_inputs  [get_ports {in_valid in_cmd* in_queue*}]
-set west_outputs [get_ports in_ready]
+set west_outputs [get_ports {in_ready in_full*}]
 
 set_input_delay  {*}$outside -max 500 $west_inputs
 set_input_delay  {*}$outside -min 0   $west_inputs
