@@ -1461,7 +1461,7 @@ module vcq_tb;
     int             strays;
 
     watchdog_ns = 150000;
-    bring_up(8);
+    bring_up(QUEUES);
     pipeline.delay_min = 8;
     pipeline.delay_max = 24;
 
@@ -1535,6 +1535,25 @@ module vcq_tb;
     $display("syncs: TLBI, SYNC, TLBI, SYNC of queue 2 with acks 40 cycles late, the unit issued %0.3f commands per cycle meanwhile",
              real'(issued) / real'(cycle - window));
     background_sync_percent = 10;
+
+    // Two syncs in every queue behind a slow invalidation, acknowledged
+    // in rising and then in falling queue order, so that completions of
+    // other queues arrive while each queue's first sync waits. Only a
+    // completion of its own queue may let the second sync go.
+    background_stop();
+    wait_quiet();
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        logic [127:0] slow;
+        slow = make_command(q, -1, OP_TLBI_NH_VA);
+        pipeline.delay_by_address[address_of(slow)] = 30 + 4 * (round == 0 ? q : QUEUES - 1 - q);
+        fetch.push(q, slow);
+        fetch.push(q, make_sync(q));
+        fetch.push(q, make_sync(q));
+      end
+      wait_quiet();
+    end
+    $display("syncs: two syncs behind a slow invalidation in each of %0d queues, released in rising and falling queue order", QUEUES);
 
     // Stray acknowledgements (DR-7)
     background_stop();
@@ -1880,7 +1899,7 @@ module vcq_tb;
     reg_check(REG_TBL_LO);
     register_write(REG_TBL_HI, 32'h0F0F_F0F0);
     reg_check(REG_TBL_HI);
-    for (q = 0; q < 8; q++) begin
+    for (q = 0; q < QUEUES; q++) begin
       reg_check(REG_QCFG + 14'(4 * q), q);
       reg_check(REG_QSTAT + 14'(4 * q), q);
       reg_check(REG_QINDEX + 14'(4 * q), q);
