@@ -6,9 +6,9 @@ SIGNOFF_CONFIG := signoff/vcq.toml
 
 .PHONY: test test-full early
 
-# The CI test command: lock, design rules, testbench and mutants
+# The CI test command: lock, design rules, testbench, coverage and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Early sign-off of the constraints and taps on the placed database
 early:

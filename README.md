@@ -44,10 +44,8 @@ Closed: the specification, the Murphi models of the sync ordering rule,
 the RTL at full size, the floorplan, power grid, scan swap and stitching,
 and placement that meets the slow corner.
 
-Open: clock tree, routing, GDS and the full sign-off in all four modes; the
-noisy-neighbour case of the design review (R2-3), which needs a per-queue
-credit return at the west edge. The block is not signed off. Items not met
-stand in `signoff/pending` and `tb/pending`.
+Open: clock tree, routing, GDS and the full sign-off in all four modes.
+The block is not signed off. Items not met stand in `signoff/pending`.
 
 ## Using the repository
 
