@@ -1,0 +1,72 @@
+.. ==================================================================
+.. verification.rst    Verification of the VCQ block
+.. ==================================================================
+
+######################
+VCQ block verification
+######################
+
+===========
+1 Testbench
+===========
+
+The testbench is self-checking and drives the block at its ports only. It
+was written from the VCQ block specification and interface, not from the
+RTL. Its reference model holds the tables, the SEC-DED code, the
+per-queue configuration and the ordering rules, and serves as the
+scoreboard of every run. Models of the fetch engine, the invalidation
+pipeline, the fabric and the hypervisor stand at the four edges. The
+fetch engine offers commands in turns of up to four per queue and keeps to
+the turn rule of ``in_full``.
+
+Every run checks each issued command and completion against the model,
+the order within each queue, that no tag is issued while outstanding, the
+per-queue and buffer bounds, the ``in_full`` flags, that outputs change
+only at clock edges, and at the end that every accepted command was
+issued, dropped or rejected. The runs are listed below with what each
+adds. They are built once by Verilator and take about 23 s together.
+
+=========================  ====================================================================
+Run                        Checks
+=========================  ====================================================================
+``+test=workload``         64 queues, 4,608 commands in bursts of four with syncs, acks 8 to 20
+                           cycles late; prints ``FIGURE cmds_per_cycle``; activity for power
+``+test=latency``          Single commands, syncs and rejects into an idle unit; prints
+                           ``FIGURE uncontended_latency_cycles``
+``+test=errors``           16 error cases with traffic of the same queue before and after,
+                           single- and double-bit map errors, each followed by the restart
+                           sequence with a sync that waits for the re-fetched commands
+``+test=syncs``            Late and reordered acks, two syncs with ``cpl_ready`` low, the DR-4
+                           sequence, two syncs behind a slow command in every queue, stray acks
+``+test=resets``           Each reset alone in mid-traffic, core reset asserted across a cycle,
+                           an access in the first cycle after each release
+``+test=regport``          Table and owner writes in mid-traffic, raw reads, QCFG, QSTAT,
+                           QINDEX of every queue, counters, undefined addresses, round-robin order
+``+test=bist``             Memory test from CTRL and from ``bist_start`` during traffic, the
+                           BIST register and pins, ingress shut until ``CTRL.EN``
+``+test=buffer``           DR-3 back-to-back commands, credit stall with the skid register, full
+                           buffer behind a held issue port
+``+test=neighbour``        One queue blocked behind a slowly acknowledged sync while 63 stream
+``+test=scenarios``        The twelve directed runs of the sync ordering models, to the cycle
+=========================  ====================================================================
+
+======================
+2 Coverage and mutants
+======================
+
+The figures below are from ``signoff run signoff/vcq.toml --only
+coverage,mutants`` on the RTL with the ``in_full`` flag. Coverage passed
+its bars of 90% of lines and branches. Of the mutants, 26 of 30 drawn
+over all modules and at least 14 of 20 in control logic were caught.
+
+The surviving mutants are listed below. None has a test yet.
+
+==========================================================  ================================================
+Survivor                                                    Why no run catches it
+==========================================================  ================================================
+Completion order, entry 27, second push of one edge         Two completions in one edge at that entry
+Scan bypass bit of a vSID bank stuck                        No run uses ``test_mode``
+Scan observation XOR of the owner record wrapper            No run uses ``test_mode``
+Clock of one queue's configuration gate inverted            A half-cycle shift of a rare write
+Register port read data updated with the request low        Read data is checked only while acknowledged
+==========================================================  ================================================
