@@ -633,11 +633,13 @@ The static drop is computed with the supply fed at the chip's bump sites
 over the block. The bumps are taken on a 50 um pitch, and the VSS bumps are
 offset from the VDD bumps by half a pitch in both directions. VDD bumps sit
 at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
-core's lower-left corner, and each site inside the core feeds the nearest
-M9 strap of its own rail. The offset follows the usual alternating bump
-array of a flip-chip, and it keeps every point inside the array within
-35 um (half the diagonal of a 50 um cell) of a bump of each rail. On the
-planned core this gives eight VDD and six VSS sites.
+die's lower-left corner. The 16 um pad of each site inside the die feeds
+the nearest M9 strap of its own rail, at five points 4 um apart along the
+strap under the pad. The offset follows the usual alternating bump array
+of a flip-chip, and it keeps every point inside the array within 35 um
+(half the diagonal of a 50 um cell) of a bump of each rail. On the die of
+run r10 this gives twelve VDD and eight VSS sites. The points are generated
+from the database into the sign-off configuration.
 
 Each rail stays within 2% of the supply, with 1.2 mW on each single-port
 macro and 1.8 mW on each 1R1W macro (estimates), or 25.2 mW of macro power

@@ -13,3 +13,10 @@ test:
 # Early sign-off of the constraints and taps on the placed database
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Bump feed points of the static drop, from the power grid of the
+# floorplan; the generated file is committed
+.PHONY: power-sources
+power-sources:
+	POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_OUT=signoff/vcq.power.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl

@@ -2,7 +2,7 @@
 # vcq.toml    Sign-off configuration of the VCQ block
 # ------------------------------------------------------------------
 
-include  = "signoff/vcq.limits.toml"
+include  = ["signoff/vcq.limits.toml", "signoff/vcq.power.toml"]
 design   = "design.json"
 patience = 4
 
