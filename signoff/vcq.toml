@@ -114,6 +114,55 @@ stage  = "layout"
 reason = "scan flops replace plain flops after floorplan and the chains are stitched after global placement"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and mgmt_clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_cmd[8]", "in_cmd[9]", "in_cmd[10]", "in_cmd[11]", "reg_addr[0]", "reg_addr[1]"]
+reason = "command bits 11:8 are reserved and issued as zero; register addresses are byte addresses of 32-bit registers"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+reason = "static memory test pin, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.req_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.req_write", "u_regport.req_addr", "u_regport.req_wdata"]
+reason = "held by the management side while its request level is high, and taken by the core only after the synchronized level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+reason = "held by the core while its acknowledge level is high, and taken by the management side only after the synchronized level has risen"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "in scan capture test_mode bypasses the reset synchronizers, so the tester drives each reset as an input at the capture clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "asserted asynchronously, released through a two-stage synchronizer in its own domain"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
