@@ -38,8 +38,8 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts route final ci-flow model \
-        check-floorplan check-flow test-checks picture clean-flow
+.PHONY: all synth floorplan gplace place cts grt route final eco signoff ci-flow model \
+        check-floorplan check-flow test-checks picture route-picture clean-flow
 
 all: place
 
@@ -59,9 +59,54 @@ gplace: floorplan
 place: gplace
 	$(STAGE) place
 
-cts route final:
-	@echo "make $@: the clock tree, routing and final stages are not enabled yet; make place is the last stage" >&2
-	@exit 1
+cts: place
+	$(STAGE) cts
+
+# Detailed routing starts only from a global route without overflow,
+# since the global router stops on one.
+grt: cts
+	$(STAGE) grt
+
+route: grt
+	$(STAGE) route
+
+final: route
+	$(STAGE) final
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+# A repair round on the final database, written as a flow variant of
+# its own. The final report and the GDS are then made from it there.
+ECO_VARIANT := eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(ECO_VARIANT)
+ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Every stage is rebuilt where its inputs changed, then the whole
+# sign-off runs in its own folder, then the project's checks. The
+# checks run even when sign-off fails, and either failure fails the
+# target.
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full
+
+signoff: final
+	status=0; \
+	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Checks
@@ -88,6 +133,12 @@ picture:
 	klayout -zz -rd rects=$(FLOW_WORK)/place.rects -rd png=$(PROJECT)/runs/place.png \
 	  -r $(PROJECT)/scripts/layout_picture.py
 	rm -f $(PROJECT)/runs/place.png.gds
+
+# Picture of the routed block, from the final GDS
+route-picture:
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(PROJECT)/runs/route.png -r $(PROJECT)/scripts/layout_picture.py
 
 ci-flow: gplace
 	$(MAKE) --no-print-directory check-flow

@@ -98,22 +98,39 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_TCL)/supply.tcl
 export POST_RESIZE_TCL               = $(FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_TCL)/place_repair.tcl
 
-export TNS_END_PERCENT   = 100
+# Margins are in ps, the unit of the ASAP7 Liberty.
+export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.02
 
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
-# Timing repair after the tree runs in clock.tcl, once the SDC has
-# been read again with the tree built.
+# Timing repair after the tree runs in clock_repair.tcl, once the SDC
+# has been read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_TCL)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_TCL)/clock_repair.tcl
+
+# One buffer size for the whole tree. The tree is SLVT, since an LVT
+# tree put the latest flops 8 ps over the 350 ps insertion limit at SS.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+
+# Hold is repaired from here on at both corners. The margin, in ps,
+# covers the step from estimated to extracted wires. The macros' own
+# Liberty already asks 50 ps of hold at each of their inputs.
+export HOLD_SLACK_MARGIN = 10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_TCL)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/route_report.tcl
 
 # ------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_TCL)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_TCL)/final_report.tcl

@@ -15,9 +15,24 @@ stage=$1
 : "${ORFS:?}" "${RESULTS:?}" "${PROJECT:?}" "${FLOW_SDC:?}"
 tcl=$PROJECT/flow/tcl
 
+# Settings of config.mk up to the end of a section. A stage depends
+# on its own section and the ones before it, never on a later one.
+settings_of() {
+  awk -v last="$1" '
+    prev ~ /^# -+$/ && $0 ~ /^# [A-Z]/ {
+      if (seen) { stop = 1; exit }
+      if (substr($0, 3) == last) seen = 1
+    }
+    NR > 1 { print prev }
+    { prev = $0 }
+    END { if (!stop) print prev; if (!seen) exit 1 }
+  ' "$PROJECT"/flow/config.mk
+}
+
 # Stage table
 case $stage in
   synth)
+    section="Synthesis"
     target=synth
     database=1_synth.odb
     previous=
@@ -30,6 +45,7 @@ case $stage in
     inputs+=("$FLOW_SDC")
     ;;
   floorplan)
+    section="Floorplan"
     target=floorplan
     database=2_floorplan.odb
     previous=1_synth.odb
@@ -37,6 +53,7 @@ case $stage in
     inputs=("$tcl"/setup.tcl "$tcl"/outline.tcl "$tcl"/floorplan.tcl "$tcl"/pdn.tcl "$tcl"/scan.tcl)
     ;;
   gplace)
+    section="Placement"
     target=3_3_place_gp
     database=3_3_place_gp.odb
     previous=2_floorplan.odb
@@ -44,18 +61,56 @@ case $stage in
     inputs=("$tcl"/setup.tcl "$tcl"/pins.tcl "$tcl"/stitch.tcl "$tcl"/supply.tcl)
     ;;
   place)
+    section="Placement"
     target=place
     database=3_place.odb
     previous=3_3_place_gp.odb
     outputs=('3_4_*' '3_5_*' '3_place*')
     inputs=("$tcl"/setup.tcl "$tcl"/supply.tcl "$tcl"/place_repair.tcl "$tcl"/place_report.tcl)
     ;;
+  cts)
+    section="Clock tree"
+    target=cts
+    database=4_cts.odb
+    previous=3_place.odb
+    outputs=('4_*')
+    inputs=("$tcl"/setup.tcl "$tcl"/clock.tcl "$tcl"/clock_macros.tcl "$tcl"/clock_repair.tcl
+            "$tcl"/timing.tcl "$FLOW_SDC" "$PROJECT"/constraints/common/*.tcl)
+    ;;
+  grt)
+    section="Routing"
+    target=grt
+    database=5_1_grt.odb
+    previous=4_cts.odb
+    outputs=('5_1_*' route.guide)
+    inputs=("$tcl"/route_layers.tcl "$tcl"/macro_margin.tcl "$tcl"/route_report.tcl "$tcl"/timing.tcl)
+    ;;
+  route)
+    section="Routing"
+    target=route
+    database=5_route.odb
+    previous=5_1_grt.odb
+    outputs=('5_2_*' '5_3_*' '5_route*')
+    inputs=()
+    ;;
+  final)
+    section="Final"
+    target=final
+    database=6_final.odb
+    previous=5_route.odb
+    outputs=('6_1_fill*' log:6_report.log '6_final.odb' '6_final.def' '6_final.v' '6_final.sdc'
+             '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
+    ;;
   *)
     echo "stage.sh: unknown stage '$stage'" >&2
     exit 2
     ;;
 esac
-inputs+=("$PROJECT"/flow/config.mk)
+if ! settings=$(settings_of "$section"); then
+  echo "stage.sh: config.mk has no section '$section'" >&2
+  exit 2
+fi
 
 # Input hash
 mkdir -p "$RESULTS"
@@ -71,6 +126,7 @@ trap 'rm -f "$listing"' EXIT
     fi
     echo "previous $(head -n 1 "$RESULTS/$previous.inputs")"
   fi
+  echo "$(sha256sum <<< "$settings" | cut -d' ' -f1) flow/config.mk up to $section"
   for file in "${inputs[@]}"; do
     if [ ! -f "$file" ]; then
       echo "stage.sh: input $file of stage $stage is missing" >&2
@@ -82,11 +138,18 @@ trap 'rm -f "$listing"' EXIT
 key=$(sha256sum < "$listing" | cut -d' ' -f1)
 
 # Reuse or clean
+logs=${RESULTS/\/results\//\/logs\/}
+expand() {
+  case $1 in
+    log:*) ls -d "$logs/${1#log:}" 2>/dev/null || true ;;
+    *)     ls -d $1 2>/dev/null | sort || true ;;
+  esac
+}
 cd "$RESULTS"
 if [ -f "$record" ] && [ "$(head -n 1 "$record")" = "$key" ] && [ -f "$database" ]; then
   echo "stage.sh: $stage inputs unchanged ($key), results kept"
   for pattern in "${outputs[@]}"; do
-    for file in $(ls -d $pattern 2>/dev/null | sort); do
+    for file in $(expand "$pattern"); do
       touch "$file"
     done
   done
@@ -96,7 +159,9 @@ else
     diff <(tail -n +2 "$record") "$listing" | sed -n 's/^> /stage.sh:   changed /p' || true
   fi
   for pattern in "${outputs[@]}"; do
-    rm -f $pattern
+    for file in $(expand "$pattern"); do
+      rm -f "$file"
+    done
   done
   rm -f "$record"
 fi

@@ -350,7 +350,9 @@ verdict "routing layers" [expr { [llength $layer_faults] == 0 }] \
 
 # Each chain is traced from its scan input through SI and QN, across
 # buffers and lockup latches, to its scan output. The SI load of a net
-# is taken before any buffer, which may be a functional one.
+# is taken before any buffer, which may be a functional one. Hold
+# repair strings up to a dozen buffers behind a lockup latch, so the
+# trace follows up to 24.
 proc next_stage { net port depth } {
   if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0 } {
     return end
@@ -365,7 +367,7 @@ proc next_stage { net port depth } {
       return [list lockup $inst [[$inst findITerm Q] getNet]]
     }
   }
-  if { $depth > 6 } {
+  if { $depth > 24 } {
     return {}
   }
   foreach iterm [$net getITerms] {

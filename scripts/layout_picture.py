@@ -7,8 +7,29 @@
 # unit: intake and queue state green, translation and rewrite orange,
 # buffer, arbiter and issue purple, sync and completion cyan, register
 # port red-violet, memory collars ochre.
+#
+# klayout -zz -rd gds=FILE -rd lyp=FILE -rd png=FILE -r scripts/layout_picture.py
+# draws a routed GDS instead, in the platform's layer colours.
+
+import sys
 
 import pya
+
+
+def draw_gds():
+    view = pya.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(gds, False)
+    view.load_layer_props(lyp)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png, 800, 512)
+
+
+if "gds" in globals():
+    draw_gds()
+    sys.exit(0)
 
 colours = {
     "macro": "#3060c0", "pin": "#d00000", "top": "#c8c8c8",

@@ -8,18 +8,31 @@ source $::env(FLOW_TCL)/setup.tcl
 # run, instead of the platform's mean clock layer (51 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Every macro clock pin is a sink of the core tree, one on each 256x32
-# macro and rclk and wclk on each register file.
-set macro_clock_pins {}
+# ------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------
+
+# The tree builder would put the 24 macro clock pins (25 fF each) on a
+# macro tree of their own that arrives early. They are taken off the
+# clock net here and hung on the register tree by clock_macros.tcl
+# once it is built.
+set ::vcq::macro_clock_pins {}
 foreach wrapper [vcq::all_wrappers] {
   set inst [vcq::macro_of $wrapper]
   foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
-    if { $iterm != "NULL" } {
-      lappend macro_clock_pins "[$inst getName]/$pin"
+    if { $iterm == "NULL" } {
+      continue
     }
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 922 "Macro clock pin [$inst getName]/$pin is not connected"
+    }
+    lappend ::vcq::macro_clock_pins [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
   }
 }
-if { [llength $macro_clock_pins] != 24 } {
-  utl::error FLW 921 "Found [llength $macro_clock_pins] macro clock pins, expected 24"
+if { [llength $::vcq::macro_clock_pins] != 24 } {
+  utl::error FLW 921 "Found [llength $::vcq::macro_clock_pins] macro clock pins, expected 24"
 }
+puts "clock  [llength $::vcq::macro_clock_pins] macro clock pins taken off the tree"

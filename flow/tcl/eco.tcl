@@ -1,47 +1,88 @@
 # ==================================================================
-# eco.tcl    Incremental timing repair round on a routed database
+# eco.tcl    Timing repair round on the final database
 # ==================================================================
 
-# Run in the flow's environment with ECO_DB (routed database), ECO_SPEF
-# (one SPEF per corner, as "corner file" pairs) and ECO_OUT. The frozen
-# database is never written over.
+# Runs in the flow's environment on ECO_DB, the final database, with
+# its SDC (ECO_SDC) and extracted SPEF (ECO_SPEF). The repaired and
+# routed database is written to ECO_OUT, with the SDC beside it. The
+# frozen database is never written over.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_PATH)
-foreach {corner spef} $::env(ECO_SPEF) {
-  read_spef -corner $corner $spef
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_TCL)/layer_rc.tcl
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(ECO_SPEF)
 }
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+source $::env(FLOW_TCL)/timing.tcl
+vcq::timing_summary eco-in $::env(REPORTS_DIR)/eco_before.rpt
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
+# Every cell is noted with its master and place, so that the nets of
+# new, resized and moved cells can be found after the repair.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move.
-set moved {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
+       [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
-    lappend moved $inst
+    lappend unchanged $inst
   }
 }
 detailed_placement
-foreach inst $moved {
+foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+
+# The router keeps old wires, so the nets of every changed cell are
+# stripped and routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco  [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ------------------------------------------------------------------
-# Routing
+# Routing and fill
 # ------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)
+write_sdc [file rootname $::env(ECO_OUT)].sdc
