@@ -32,7 +32,8 @@ from 48 to 64. It is chosen once, from the first synthesis at full size, as
 the value whose cell count comes nearest 50,000. The first synthesis of
 the full RTL gave 50,085 cells at 64 queues (run r01), and the RTL placed
 in run r04 gives 49,034. Every value below 64 gives fewer cells (about
-42,100 at 48), so ``QUEUES`` is set to 64.
+42,100 at 48), so ``QUEUES`` is set to 64. The per-queue credit flags
+added since bring the count to 53,332 (run r08).
 
 The main figures of the block are listed below.
 
@@ -574,12 +575,11 @@ Core height, width / 1.6             118.8 um         116.1 um
 An outline sized before the swap reaches 11,744 / 21,561 = 54.5% once the
 flops are swapped, which is why the swapped netlist sets it (VCQ design
 review, DR-11). The outline is derived in the same way
-from the netlist of run r04, whose 7,706 flops counted as SDFHx1 give
-6,832.4 um2 of cells. With the macros that is 12,544 um2, and at 52% a
-core of 196.344 x 122.850 um (ratio 1.598, since the height is a whole
-number of rows and the width of sites) inside a die of 200.664 x
-127.170 um. Utilization after the swap is 52.08%, and the tap cells add
-0.52%.
+from the synthesized netlist, so it follows the RTL. In run r08, 7,770
+flops counted as SDFHx1 give 7,244.2 um2 of cells. With the macros that
+is 12,956 um2, and at 52% a core of 199.746 x 124.740 um (ratio 1.601,
+since the height is a whole number of rows and the width of sites)
+inside a die of 204.066 x 129.060 um.
 
 8.2 Macro placement
 ===================
@@ -638,7 +638,7 @@ the nearest M9 strap of its own rail, at five points 4 um apart along the
 strap under the pad. The offset follows the usual alternating bump array
 of a flip-chip, and it keeps every point inside the array within 35 um
 (half the diagonal of a 50 um cell) of a bump of each rail. On the die of
-run r10 this gives twelve VDD and eight VSS sites. The points are generated
+run r08 this gives twelve VDD and eight VSS sites. The points are generated
 from the database into the sign-off configuration.
 
 Each rail stays within 2% of the supply, with 1.2 mW on each single-port

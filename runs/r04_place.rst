@@ -2,9 +2,9 @@
 .. r04_place.rst    Placement of the full RTL with stitched chains
 .. ==================================================================
 
-=================================
+==================================
 r04 Placement with stitched chains
-=================================
+==================================
 
 The block was taken from synthesis through detailed placement with
 ``make place`` on 8 threads. The floorplan script sized the outline
@@ -50,15 +50,15 @@ Setup repair after detailed placement was added in the same step.
 
 The table below compares the two placements.
 
-=====================  ===========  ===========
-Figure                 r03          r04
-=====================  ===========  ===========
-WNS, slow corner       -3,860.4 ps  +62.0 ps
-TNS, slow corner       -15,439.6 ps 0.0 ps
-Failing endpoints      4            0
-Lockup latches         4            8
-Final GP overflow      --           0.099
-=====================  ===========  ===========
+=====================  ============  ===========
+Figure                 r03           r04
+=====================  ============  ===========
+WNS, slow corner       -3,860.4 ps   +62.0 ps
+TNS, slow corner       -15,439.6 ps  0.0 ps
+Failing endpoints      4             0
+Lockup latches         4             8
+Final GP overflow      --            0.099
+=====================  ============  ===========
 
 2 Worst paths by stage
 ======================

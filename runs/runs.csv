@@ -3,3 +3,7 @@ r01_synth,synth,-,-,-,-,-,11894.6
 r02_floorplan,floorplan (failed),-,-,-,-,-,-
 r03_place,place,-3860.4,-15439.6,-,-,-,-
 r04_place,place,62.0,0.0,-,0.099,-,12695
+r05_cts,cts,26.0,0.0,9.6,-,-,13123
+r06_grt,global route,-26.7,-195.5,10.0,0,-,13372
+r07_route,detailed route (stopped),-,-,-,0,-,13372
+r08_place,place,46.6,0.0,-,-,-,13400
