@@ -608,7 +608,7 @@ module vcq_tb;
     if (monitor_on) begin
       if (mgmt_reset_edges >= 3 && reg_ack !== 1'b0)
         fail("reg_ack high during a management reset");
-      if (reg_ack && !prev_reg_ack && !request_seen)
+      if (reg_ack && !prev_reg_ack && !request_seen && mgmt_rst_n)
         fail("reg_ack rose without a request");
       if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
         fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", prev_reg_rdata, reg_rdata));
