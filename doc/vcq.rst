@@ -703,8 +703,10 @@ Routing           M1 to M7 for signals
 ECO               Scripts on the frozen database
 ================  ============================================================================
 
-Flops and clock buffers come out LVT because the LVT libraries are read
-first. SLVT is held to at most 35% of cells. DFFHQx4 is excluded so that
+Flops come out LVT because the LVT libraries are read first. The clock
+tree is built of SLVT buffers, because an LVT tree missed the 350 ps
+insertion limit at SS by 8 ps (run r05). SLVT is held to at most 35% of
+cells. DFFHQx4 is excluded so that
 every flop maps to DFFHQN, which has a scan twin.
 
 The project's own scripts measure what the sign-off command does not: the

@@ -6,4 +6,6 @@ r04_place,place,62.0,0.0,-,0.099,-,12695
 r05_cts,cts,26.0,0.0,9.6,-,-,13123
 r06_grt,global route,-26.7,-195.5,10.0,0,-,13372
 r07_route,detailed route (stopped),-,-,-,0,-,13372
-r08_place,place,46.6,0.0,-,-,-,13400
+r08_place,place,46.6,0.0,-,0.153,-,13107
+r09_cts,cts,4.2,0.0,9.8,-,-,13544
+r10_grt,global route,-56.2,-7025.4,7.8,0,-,13782
