@@ -62,10 +62,14 @@ Open, and listed with their figures in `signoff/pending`:
   the scan bypass of the macro wrappers, which no testbench run exercises
   in test mode.
 
-Measured on the post-clock-tree database of run r09 with a trial copy of
-the sign-off configuration: gate-level simulation of every run on the
-synthesized and the post-tree netlists, equivalence with the synthesized
-netlist and with the RTL, crossings and structure all passed there.
+Some sign-off checks were run on earlier databases with a trial copy of
+the sign-off configuration that points at them, as a preview and not as
+sign-off. On the placed database of r08, crossings and structure passed.
+On the post-tree database of r09, gate-level simulation of every run on
+the synthesized and the post-tree netlists, equivalence with the
+synthesized netlist and with the RTL, placement and macros passed, and
+grid failed on 5,332 supply pins of the hold buffers, which the flow
+connects only in its final stage.
 
 ## Using the repository
 
