@@ -47,7 +47,8 @@ Run                        Checks
 ``+test=buffer``           DR-3 back-to-back commands, credit stall with the skid register, full
                            buffer behind a held issue port
 ``+test=neighbour``        One queue blocked behind a slowly acknowledged sync while 63 stream
-``+test=scenarios``        The twelve directed runs of the sync ordering models, to the cycle
+``+test=scenarios``        The twelve directed runs of the sync ordering models, to the cycle,
+                           and two completions of one edge on every completion order entry
 =========================  ====================================================================
 
 ======================
@@ -58,13 +59,17 @@ The figures below are from ``signoff run signoff/vcq.toml --only
 coverage,mutants`` on the RTL with the ``in_full`` flag. Coverage passed
 its bars of 90% of lines and branches. Of the mutants, 26 of 30 drawn
 over all modules and at least 14 of 20 in control logic were caught.
+A first draw left a foreign completion releasing a queue's second sync, a
+QINDEX write landing on another queue and two completions of one edge at
+one entry of the completion order uncaught; the syncs, regport and
+scenarios runs were extended for them, and the last draw catches 27 of
+30 over all modules.
 
-The surviving mutants are listed below. None has a test yet.
+The mutants that still survive are listed below. None has a test yet.
 
 ==========================================================  ================================================
 Survivor                                                    Why no run catches it
 ==========================================================  ================================================
-Completion order, entry 27, second push of one edge         Two completions in one edge at that entry
 Scan bypass bit of a vSID bank stuck                        No run uses ``test_mode``
 Scan observation XOR of the owner record wrapper            No run uses ``test_mode``
 Clock of one queue's configuration gate inverted            A half-cycle shift of a rare write

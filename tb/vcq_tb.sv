@@ -2535,6 +2535,23 @@ module vcq_tb;
     if (!((completed_at(a) == 13 && completed_at(b) == 14) || (completed_at(a) == 14 && completed_at(b) == 13)))
       fail($sformatf("scenario 11: completions in cycles %0d and %0d, expected 13 and 14", completed_at(a), completed_at(b)));
 
+    // 11 repeated, with a third completion of its own in each round, so
+    // that the pair of one edge moves on by three entries of the
+    // completion order queue a round and lands on every entry in turn
+    scenario_start();
+    for (int round = 0; round < 64; round++) begin
+      longint t;
+      t = 40 * round;
+      x = plan_at(t, 3, tlbi(3));
+      a = plan_at(t + 1, 3, make_sync(3));
+      b = plan_at(t + 3, 9, make_sync(9));
+      y = plan_at(t + 22, 9, make_sync(9));
+      pipeline.delay_by_address[address_of(x)] = 2;
+    end
+    scenario_end();
+    if (!((completed_at(a) == 2533 && completed_at(b) == 2534) || (completed_at(a) == 2534 && completed_at(b) == 2533)))
+      fail($sformatf("scenario 11, round 64: completions in cycles %0d and %0d, expected 2533 and 2534", completed_at(a), completed_at(b)));
+
     // 12 All tags outstanding
     scenario_start();
     for (int k = 0; k < 32; k++) begin

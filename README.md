@@ -58,7 +58,7 @@ Open, and listed with their figures in `signoff/pending`:
   by up to 6.4 ps (run r09).
 - Detailed routing, fill, GDS and the whole sign-off in all four modes
   have not been completed. The block is not signed off.
-- Five mutants survive (listed in the verification summary), among them
+- Four mutants survive (listed in the verification summary), among them
   the scan bypass of the macro wrappers, which no testbench run exercises
   in test mode.
 
