@@ -37,6 +37,7 @@ only in documents, records and the testbench's reset-window check.
 | SRAM path setup slack | 60 ps | 22.6 ps at the command-buffer read address | r09, check-sram |
 | SLVT share | at most 35% | 9.7% | r08, check-vt |
 | Scan chains | 24, within 2% | 24 of 323 to 324 flops (0.31%) | r08 placement |
+| Detailed routing | no marker | 883 router markers after 4 iterations, converging when stopped | r11 |
 | Static IR drop | 2% per rail | not measured: no routed database yet | -- |
 | DRC, LVS | clean | not run: no routed database yet | -- |
 
@@ -56,8 +57,10 @@ Open, and listed with their figures in `signoff/pending`:
   is the next one; the RTL is therefore not frozen yet.
 - Four north-row macro clock pins exceed the 350 ps insertion limit at SS
   by up to 6.4 ps (run r09).
-- Detailed routing, fill, GDS and the whole sign-off in all four modes
-  have not been completed. The block is not signed off.
+- Detailed routing was stopped at the end of the session in its fifth
+  iteration, with 883 markers left and falling (run r11). Fill, GDS and
+  the whole sign-off in all four modes have not been run. The block is
+  not signed off.
 - Four mutants survive (listed in the verification summary), among them
   the scan bypass of the macro wrappers, which no testbench run exercises
   in test mode.
