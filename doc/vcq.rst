@@ -239,6 +239,20 @@ not granted while the first is still in IS (Annex A, counterexample C1).
 Later commands of that queue stay behind the sync, and every other queue is
 served as usual.
 
+After a pop that leaves entries behind, the queue's new head is the popped
+entry's next pointer, which the buffer looks up in the following cycle
+(section 3.5). In that cycle the sync bit of the queue's head comes from
+the lookup and not from a flop. AR therefore chooses as if that head were
+no sync, and a late correction ends the current turn, or drops that queue
+from the wrap-around search, when the head is a sync and the queue's
+previous sync is still pending. The queue popped in the previous cycle is
+always AR's current queue, so the correction touches only the turn and
+the lowest eligible queue. The outcome is the same as a choice made with
+the sync bit known from the start; only the order of the logic differs,
+so that the lookup runs beside the choice and not ahead of it (run r10
+measured 56 ps of setup missing on the loop with the lookup ahead of the
+choice).
+
 ==========
 4 Memories
 ==========

@@ -281,7 +281,9 @@ module vcq
   logic                   append_sync;
 
   logic [QUEUES-1:0]      list_valid;
-  logic [QUEUES-1:0]      head_current;
+  logic [QUEUES-1:0]      head_sync;
+  logic [QUEUES-1:0]      head_stale;
+  logic                   head_stale_sync;
   logic [QUEUES-1:0]      sync_pending;
   logic [QUEUES-1:0][3:0] weight;
   logic                   can_pop;
@@ -466,7 +468,9 @@ module vcq
     .pop                 (pop),
     .pop_select          (pop_select),
     .list_valid          (list_valid),
-    .head_current        (head_current),
+    .head_sync           (head_sync),
+    .stale               (head_stale),
+    .stale_sync          (head_stale_sync),
     .read_entry          (pop_entry),
     .read_sync           (pop_sync),
     .release_entry_valid (release_valid),
@@ -481,7 +485,9 @@ module vcq
     .clk            (core_clk),
     .run            (core_run),
     .list_valid     (list_valid),
-    .head_sync      (head_current),
+    .head_sync      (head_sync),
+    .stale          (head_stale),
+    .stale_sync     (head_stale_sync),
     .weight         (weight),
     .cpl_done       (cpl_done),
     .cpl_done_queue (cpl_done_queue),

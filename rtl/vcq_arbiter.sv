@@ -10,6 +10,8 @@ module vcq_arbiter #(
 
   input  logic [QUEUES-1:0]      list_valid,
   input  logic [QUEUES-1:0]      head_sync,
+  input  logic [QUEUES-1:0]      stale,
+  input  logic                   stale_sync,
   input  logic [QUEUES-1:0][3:0] weight,
   input  logic                   cpl_done,
   input  logic [5:0]             cpl_done_queue,
@@ -25,22 +27,32 @@ module vcq_arbiter #(
   // ----------------------------------------------------------------
 
   // A queue is blocked for a second sync from the pop of its sync until the
-  // completion transfers, which covers the read stage and the pending state
+  // completion transfers, which covers the read stage and the pending state.
+  // The head of the queue popped last cycle is stale: its sync bit comes
+  // late, from the link lookup in the command buffer. The choice is made
+  // first as if that head were no sync, and corrected at its end by
+  // stale_block, so that the link lookup runs beside the choice and not
+  // ahead of it.
   logic [QUEUES-1:0] sync_blocked;
+  logic [QUEUES-1:0] head_current;
   logic [QUEUES-1:0] eligible;
+  logic              stale_block;
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_eligible
-    assign eligible[queue] = list_valid[queue] & !(head_sync[queue] & sync_blocked[queue]);
+    assign head_current[queue] = stale[queue] ? stale_sync : head_sync[queue];
+    assign eligible[queue]     = list_valid[queue] & !(head_sync[queue] & !stale[queue] & sync_blocked[queue]);
 
     always_ff @(posedge clk) begin
       if (!run)
         sync_blocked[queue] <= 1'b0;
-      else if (pop & pop_select[queue] & head_sync[queue])
+      else if (pop & pop_select[queue] & head_current[queue])
         sync_blocked[queue] <= 1'b1;
       else if (cpl_done & (cpl_done_queue == 6'(queue)))
         sync_blocked[queue] <= 1'b0;
     end
   end
+
+  assign stale_block = stale_sync & (|(stale & sync_blocked));
 
   // ----------------------------------------------------------------
   // Choice
@@ -62,7 +74,10 @@ module vcq_arbiter #(
   logic [QUEUES-1:0] above_next;
   logic [3:0]        winner_weight;
 
-  assign stay   = (|(eligible & current)) & (remaining != 4'd0);
+  // The stale queue is the one popped last cycle, so it is always the
+  // current queue: it never lies in masked, and a blocked stale head can
+  // only end the current turn or be the first of the wrap-around search.
+  assign stay   = (|(eligible & current)) & (remaining != 4'd0) & !stale_block;
   assign masked = eligible & above;
 
   vcq_prefix_or #(
@@ -80,9 +95,9 @@ module vcq_arbiter #(
   );
 
   assign masked_first   = masked & ~(masked_prefix << 1);
-  assign eligible_first = eligible & ~(eligible_prefix << 1);
+  assign eligible_first = eligible & ~(eligible_prefix << 1) & ~(stale & {QUEUES{stale_block}});
   assign masked_any     = masked_prefix[QUEUES-1];
-  assign eligible_any   = eligible_prefix[QUEUES-1];
+  assign eligible_any   = stale_block ? (|(eligible & ~stale)) : eligible_prefix[QUEUES-1];
 
   always_comb begin
     if (stay) begin

@@ -21,7 +21,9 @@ module vcq_cmdbuf
   input  logic               pop,
   input  logic [QUEUES-1:0]  pop_select,
   output logic [QUEUES-1:0]  list_valid,
-  output logic [QUEUES-1:0]  head_current,
+  output logic [QUEUES-1:0]  head_sync,
+  output logic [QUEUES-1:0]  stale,
+  output logic               stale_sync,
   output logic [6:0]         read_entry,
   output logic               read_sync,
 
@@ -80,7 +82,6 @@ module vcq_cmdbuf
   // ----------------------------------------------------------------
 
   logic [QUEUES-1:0][6:0] head;
-  logic [QUEUES-1:0]      head_sync;
   logic [QUEUES-1:0][6:0] tail;
   logic [6:0]             append_tail;
   logic                   append_linked;
@@ -159,7 +160,6 @@ module vcq_cmdbuf
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_head_word
     assign single[queue]       = forward_here[queue] ? forward_single : (head[queue] == tail[queue]);
-    assign head_current[queue] = forward_here[queue] ? forward_sync : head_sync[queue];
     assign head_word[queue]    = {head_sync[queue], head[queue]};
   end
 
@@ -176,6 +176,9 @@ module vcq_cmdbuf
   assign pop_single  = |(pop_select & single);
   assign read_entry  = forward_hit ? forward_entry : head_entry;
   assign read_sync   = forward_hit ? forward_sync : head_entry_sync;
+
+  assign stale      = forward_here;
+  assign stale_sync = forward_sync;
 
   assign buf_ren   = pop;
   assign buf_raddr = read_entry;

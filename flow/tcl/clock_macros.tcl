@@ -3,9 +3,12 @@
 # ==================================================================
 
 # Each macro clock pin that clock.tcl took off the net gets a leaf
-# buffer of its own. The buffer is a sibling of the register leaf
-# nearest the pin, driven from the same branch, and is sized so that
-# the pin's arrival at the slow corner meets the flops' mean.
+# buffer of its own, placed beside the pin. It is driven from the
+# branch of the register leaf nearest the pin, or from one of the two
+# branches above it, and the branch and the buffer size are chosen
+# together so that the pin's arrival at the slow corner meets the
+# flops' mean. The branch above serves the pins far out on the north
+# row, whose nearest leaf branch already arrives late (r09).
 
 source $::env(FLOW_TCL)/setup.tcl
 
@@ -90,6 +93,29 @@ puts "clock  [llength $leaves] register leaf buffers on the core tree"
 # Leaf buffers for the macro pins
 # ------------------------------------------------------------------
 
+# The branch net that drives a leaf, and up to two clock-buffer
+# branches above it, nearest first. A clock gate or the port ends the
+# climb.
+proc branches_above { net } {
+  set branches [list $net]
+  while { [llength $branches] < 3 } {
+    set driver [vcq::driver_of $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    lappend branches $net
+  }
+  return $branches
+}
+
 set macro_leaves {}
 set index 0
 foreach entry $::vcq::macro_clock_pins {
@@ -109,7 +135,7 @@ foreach entry $::vcq::macro_clock_pins {
       set best $distance
     }
   }
-  set branch [[$nearest findITerm A] getNet]
+  set branches [branches_above [[$nearest findITerm A] getNet]]
 
   # The buffer goes in the channel that the pin faces.
   set offset [vcq::dbu $pin_offset]
@@ -117,13 +143,13 @@ foreach entry $::vcq::macro_clock_pins {
   set buffer [odb::dbInst_create $block [lindex $leaf_masters 0] "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
+  [$buffer findITerm A] connect [lindex $branches 0]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr { round($x) }] [expr { round($pin_y) }]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  lappend macro_leaves [list $buffer $inst_name/$pin_name [$nearest getName] [vcq::um $best]]
+  lappend macro_leaves [list $buffer $inst_name/$pin_name [$nearest getName] [vcq::um $best] $branches]
   incr index
 }
 global_connect
@@ -138,7 +164,7 @@ estimate_parasitics -placement
 # A resized buffer loses the wire estimate of its nets until the next
 # estimate of the whole block, so each size is tried on bare wires
 # against a target corrected by the wire delay that the last estimate
-# showed. Two rounds settle it.
+# showed. Three rounds settle it, since a pin may change branch.
 unset_timing_derate
 
 proc arrival_of { pin } {
@@ -173,22 +199,34 @@ set wire_delay [dict create]
 foreach entry $macro_leaves {
   dict set wire_delay [lindex $entry 1] 0.0
 }
-foreach round {1 2} {
+proc move_input { buffer branch } {
+  set input [$buffer findITerm A]
+  if { [$input getNet] != $branch } {
+    $input disconnect
+    $input connect $branch
+  }
+}
+
+foreach round {1 2 3} {
   lassign [flop_mean $macro_leaves] mean count
   foreach entry $macro_leaves {
-    lassign $entry buffer pin
+    lassign $entry buffer pin nearest distance branches
     set bare_target [expr { $mean - [dict get $wire_delay $pin] }]
     set chosen ""
     set error 0
-    foreach master $leaf_masters {
-      $buffer swapMaster $master
-      set miss [expr { abs([arrival_of $pin] - $bare_target) }]
-      if { $chosen == "" || $miss < $error } {
-        set chosen $master
-        set error $miss
+    foreach branch $branches {
+      move_input $buffer $branch
+      foreach master $leaf_masters {
+        $buffer swapMaster $master
+        set miss [expr { abs([arrival_of $pin] - $bare_target) }]
+        if { $chosen == "" || $miss < $error } {
+          set chosen [list $branch $master]
+          set error $miss
+        }
       }
     }
-    $buffer swapMaster $chosen
+    move_input $buffer [lindex $chosen 0]
+    $buffer swapMaster [lindex $chosen 1]
     dict set bare $pin [arrival_of $pin]
   }
   detailed_placement
@@ -203,13 +241,14 @@ lassign [flop_mean $macro_leaves] mean count
 set report [open $::env(REPORTS_DIR)/4_macro_leaves.rpt w]
 foreach channel [list stdout $report] {
   puts $channel [format "clock  flop mean arrival %.1f ps over %d clock pins, slow corner" $mean $count]
-  puts $channel [format "%-40s %-20s %-30s %6s %8s" pin buffer "beside leaf" um "ps"]
+  puts $channel [format "%-40s %-20s %-30s %6s %5s %8s" pin buffer "beside leaf" um level "ps"]
 }
 foreach entry $macro_leaves {
-  lassign $entry buffer pin nearest distance
+  lassign $entry buffer pin nearest distance branches
+  set level [lsearch -exact $branches [[$buffer findITerm A] getNet]]
   foreach channel [list stdout $report] {
-    puts $channel [format "%-40s %-20s %-30s %6.1f %8.1f" $pin [[$buffer getMaster] getName] $nearest \
-      $distance [arrival_of $pin]]
+    puts $channel [format "%-40s %-20s %-30s %6.1f %5d %8.1f" $pin [[$buffer getMaster] getName] $nearest \
+      $distance $level [arrival_of $pin]]
   }
 }
 close $report
