@@ -98,13 +98,15 @@ eco: final
 # Every stage is rebuilt where its inputs changed, then the whole
 # sign-off runs in its own folder, then the project's checks. The
 # checks run even when sign-off fails, and either failure fails the
-# target.
+# target. The gate-level checks simulate the routed netlist; the
+# four-state check runs on the RTL as well.
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full
 
 signoff: final
 	status=0; \
 	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-xprop NETLIST=rtl || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
