@@ -74,7 +74,8 @@
       "+test=bist +seed=7",
       "+test=buffer +seed=8",
       "+test=neighbour +seed=9",
-      "+test=scenarios +seed=10"
+      "+test=scenarios +seed=10",
+      "+test=qcfg +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -373,7 +373,9 @@ Address            Name        Type  Fields
 ``CTRL.EN`` resets to 0 and is cleared by every memory test start.
 ``QCFG`` resets to ``CREDIT`` 16, ``WEIGHT`` 1 and ``STOP`` clear. A
 ``CREDIT`` below 8 is stored as 8 and above 128 as 128, and a ``WEIGHT`` of
-0 as 1. ``QINDEX[q]`` counts every command of queue ``q`` that reaches the
+0 as 1. A ``QCFG`` write changes ``CREDIT``, ``WEIGHT`` and ``STOP`` at one
+``core_clk`` edge, and the intake and the ``in_full`` flags see the new
+values from the following edge. ``QINDEX[q]`` counts every command of queue ``q`` that reaches the
 rewrite stage, whether issued, dropped or rejected. ``STATUS.IDLE`` is set
 when no command is in the pipeline or the buffer, no tag is outstanding and
 no sync is pending.

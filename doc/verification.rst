@@ -24,7 +24,7 @@ the order within each queue, that no tag is issued while outstanding, the
 per-queue and buffer bounds, the ``in_full`` flags, that outputs change
 only at clock edges, and at the end that every accepted command was
 issued, dropped or rejected. The runs are listed below with what each
-adds. They are built once by Verilator and take about 23 s together.
+adds. They are built once by Verilator and take about 21 s together.
 
 =========================  ====================================================================
 Run                        Checks
@@ -46,9 +46,14 @@ Run                        Checks
                            BIST register and pins, ingress shut until ``CTRL.EN``
 ``+test=buffer``           DR-3 back-to-back commands, credit stall with the skid register, full
                            buffer behind a held issue port
-``+test=neighbour``        One queue blocked behind a slowly acknowledged sync while 63 stream
+``+test=neighbour``        One queue blocked behind a slowly acknowledged sync while the other
+                           63 stream
 ``+test=scenarios``        The twelve directed runs of the sync ordering models, to the cycle,
                            and two completions of one edge on every completion order entry
+``+test=qcfg``             A QCFG write lowering ``CREDIT`` against a rejection of the same
+                           queue, searched to the cycle at which the rejection falls one cycle
+                           ahead of the write, then every queue at that offset, with the
+                           ``in_full`` flag checked against the old or new credit
 =========================  ====================================================================
 
 ======================
@@ -56,22 +61,27 @@ Run                        Checks
 ======================
 
 The figures below are from ``signoff run signoff/vcq.toml --only
-coverage,mutants`` on the RTL with the ``in_full`` flag. Coverage passed
+coverage,mutants`` on the current RTL. Coverage passed
 its bars of 90% of lines and branches. Of the mutants, 26 of 30 drawn
 over all modules and at least 14 of 20 in control logic were caught.
 A first draw left a foreign completion releasing a queue's second sync, a
 QINDEX write landing on another queue and two completions of one edge at
 one entry of the completion order uncaught; the syncs, regport and
 scenarios runs were extended for them, and the last draw catches 27 of
-30 over all modules.
+30 over all modules. A clock gate of one queue's configuration shifted by
+half a cycle then survived, and the qcfg run was added for it. The draw
+with the qcfg run catches 28 of 30 over all modules and 19 of 20 in
+control logic.
 
 The mutants that still survive are listed below. None has a test yet.
 
 ==========================================================  ================================================
 Survivor                                                    Why no run catches it
 ==========================================================  ================================================
-Scan bypass bit of a vSID bank stuck                        No run uses ``test_mode``
-Scan observation XOR of the owner record wrapper            No run uses ``test_mode``
-Clock of one queue's configuration gate inverted            A half-cycle shift of a rare write
-Register port read data updated with the request low        Read data is checked only while acknowledged
+Scan bypass bit of a vSID bank stuck                        No run uses ``test_mode``, and the specification
+                                                            does not give the bypass flops' captured values
+Scan observation XOR of the owner record wrapper            As above
+Register port read data updated with the request low        Read data is defined only while ``reg_ack`` is
+                                                            high, and the state arises only right after a
+                                                            management reset
 ==========================================================  ================================================

@@ -393,6 +393,7 @@ module vcq_tb;
     end
 
     check_flags();
+    trace_edge();
 
     prev_iss_valid = iss_valid && monitor_on && !ports_gated;
     prev_iss_ready = iss_ready;
@@ -2581,6 +2582,172 @@ module vcq_tb;
                          scenarios_run));
   endtask
 
+  // ----------------------------------------------------------------
+  // Queue configuration write against a rejection of the same queue
+  // ----------------------------------------------------------------
+
+  // Edges of one trial for one queue: in_full as seen at the edge, the
+  // error event, and the bounds of the flag that the edge sets
+  bit     trace_on    = 1'b0;
+  int     trace_queue = 0;
+  bit     trace_full  [$];
+  bit     trace_error [$];
+  int     trace_low   [$];
+  int     trace_high  [$];
+
+  function void trace_edge();
+    if (!trace_on)
+      return;
+    trace_full.push_back(in_full[trace_queue]);
+    trace_error.push_back(err_valid && int'(err_queue) == trace_queue);
+    trace_low.push_back(flag_low[trace_queue]);
+    trace_high.push_back(flag_high[trace_queue]);
+  endfunction
+
+  // The flag seen at edge n of the trace was set at edge n - 1
+  function void trace_flag(int n, int credit, string when);
+    bit must_high;
+    bit must_low;
+    must_high = credit - trace_low[n - 1] < 5;
+    must_low  = credit - trace_high[n - 1] >= 5;
+    if ((must_high && !trace_full[n]) || (must_low && trace_full[n]))
+      fail($sformatf("queue %0d: in_full %b %s, against CREDIT %0d with %0d to %0d commands held",
+                     trace_queue, trace_full[n], when, credit, trace_low[n - 1], trace_high[n - 1]));
+  endfunction
+
+  int qcfg_trials   = 0;
+  int qcfg_cleared  = 0;
+  int qcfg_stopped  = 0;
+  int qcfg_boundary = 0;
+
+  // Six commands of queue q wait behind a held issue port while a QCFG
+  // write lowers the credit from 16 to 8 with STOP clear. An illegal
+  // opcode of q is accepted offset edges after a fixed point before the
+  // request, so its rejection falls before, with or after the write.
+  task automatic qcfg_trial(int q, int offset, output bit stopped);
+    logic [127:0] bad;
+    logic [31:0]  data;
+    longint       start;
+    int           count_before;
+    int           error_at;
+
+    pipeline.ready_low = 1'b1;
+    for (int k = 0; k < 6; k++)
+      fetch.push(q, make_command(q));
+    wait_until_accepted(q);
+    wait_cycles(12);
+
+    // Rejection placed against the write
+    bad          = make_command(q, 0, 8'h47);
+    count_before = error_events;
+    @(posedge mgmt_clk);
+    @(monitored);
+    start = cycle;
+    fetch.plan(start + 24 + longint'(offset), q, bad);
+    trace_full.delete();
+    trace_error.delete();
+    trace_low.delete();
+    trace_high.delete();
+    trace_queue = q;
+    trace_on    = 1'b1;
+    wait_mgmt(2);
+    register_write(REG_QCFG + 14'(4 * q), {1'b0, 19'd0, 4'(model.weight[q]), 8'd8});
+    wait_error(q, count_before);
+    wait_cycles(3);
+    trace_on = 1'b0;
+    register_read(REG_QSTAT + 14'(4 * q), data);
+    stopped = data[9];
+    qcfg_trials++;
+
+    // A write that clears the stop came after the rejection's rewrite
+    // stage, so the flags set up to the error event's cycle follow
+    // CREDIT 16. A queue left stopped had the write in that stage's cycle
+    // or before, so the flag set in the error event's cycle follows
+    // CREDIT 8.
+    error_at = -1;
+    foreach (trace_error[n])
+      if (trace_error[n] && error_at < 0)
+        error_at = n;
+    if (error_at < 1 || error_at + 1 >= trace_full.size()) begin
+      fail($sformatf("bench: queue %0d trial at offset %0d has no error event inside its trace", q, offset));
+    end else if (stopped) begin
+      trace_flag(error_at + 1, 8, "in the cycle after the error event, with the queue left stopped by the rejection");
+      qcfg_stopped++;
+    end else begin
+      trace_flag(error_at, 16, "in the cycle of the error event, with STOP cleared by a later QCFG write");
+      trace_flag(error_at + 1, 16, "in the cycle after the error event, with STOP cleared by a later QCFG write");
+      qcfg_cleared++;
+    end
+
+    // Back to CREDIT 16, through the restart when the queue stopped
+    pipeline.ready_low = 1'b0;
+    while (!queue_quiet(q))
+      wait_cycles(1);
+    if (stopped) begin
+      model.stop[q] = 1'b1;
+      restart_queue(q, int'(model.qindex[q]));
+    end
+    register_write(REG_QCFG + 14'(4 * q), {1'b0, 19'd0, 4'(model.weight[q]), 8'd16});
+  endtask
+
+  task automatic run_qcfg();
+    int first_queue;
+    int low;
+    int high;
+    bit low_run;
+    bit high_run;
+    bit stopped;
+
+    watchdog_ns = 200000;
+    bring_up(QUEUES);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 12;
+
+    // Offset at which the rejection falls one cycle ahead of the write.
+    // A rejection before the request leaves the queue running and one
+    // after the acknowledge leaves it stopped, so the search starts on
+    // both sides of the write.
+    first_queue = random.range(0, QUEUES - 1);
+    low      = -20;
+    high     = 120;
+    low_run  = 1'b0;
+    high_run = 1'b0;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      qcfg_trial(first_queue, middle, stopped);
+      if (stopped) begin
+        high     = middle;
+        high_run = 1'b1;
+      end else begin
+        low     = middle;
+        low_run = 1'b1;
+      end
+    end
+    if (!low_run) begin
+      qcfg_trial(first_queue, low, stopped);
+      if (stopped)
+        fail($sformatf("queue %0d left stopped by a rejection whose rewrite stage came before the QCFG write was requested", first_queue));
+    end
+    if (!high_run) begin
+      qcfg_trial(first_queue, high, stopped);
+      if (!stopped)
+        fail($sformatf("queue %0d running after a rejection that came after the QCFG write was acknowledged", first_queue));
+    end
+    $display("qcfg: queue %0d, the rejection at offset %0d leaves the queue running and at %0d stopped",
+             first_queue, low, high);
+
+    // Every queue at the boundary
+    for (int q = 0; q < QUEUES; q++) begin
+      qcfg_trial(q, low, stopped);
+      if (!stopped)
+        qcfg_boundary++;
+    end
+
+    finish_run($sformatf("%0d QCFG writes lowering CREDIT from 16 to 8 against a rejection of the same queue, %0d of them after the rejection's rewrite stage and %0d in or before it; every queue once at the boundary offset, %0d of them left running",
+                         qcfg_trials, qcfg_cleared, qcfg_stopped, qcfg_boundary));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -2610,6 +2777,7 @@ module vcq_tb;
       "buffer":    run_buffer();
       "neighbour": run_neighbour();
       "scenarios": run_scenarios();
+      "qcfg":      run_qcfg();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_report("setup");
