@@ -589,11 +589,11 @@ Core height, width / 1.6             118.8 um         116.1 um
 An outline sized before the swap reaches 11,744 / 21,561 = 54.5% once the
 flops are swapped, which is why the swapped netlist sets it (VCQ design
 review, DR-11). The outline is derived in the same way
-from the synthesized netlist, so it follows the RTL. In run r08, 7,770
-flops counted as SDFHx1 give 7,244.2 um2 of cells. With the macros that
-is 12,956 um2, and at 52% a core of 199.746 x 124.740 um (ratio 1.601,
-since the height is a whole number of rows and the width of sites)
-inside a die of 204.066 x 129.060 um.
+from the synthesized netlist, so it follows the RTL. For the frozen RTL
+(run r12), 7,770 flops counted as SDFHx1 give 7,212.0 um2 of cells. With
+the macros that is 12,923.6 um2, and at 52% a core of 199.260 x 124.740 um
+(ratio 1.597, since the height is a whole number of rows and the width of
+sites) inside a die of 203.580 x 129.060 um.
 
 8.2 Macro placement
 ===================
@@ -674,7 +674,10 @@ of their own that arrives early. Pins hung instead on leaves sized without
 them arrive 33 to 65 ps late, and the hold need at the macro inputs then
 grows to about 128 ps. The macro pins are therefore balanced into the
 register tree, each on a leaf buffer sized for its load (VCQ design review,
-DR-10). The clock script checks all 24 macro pins. ``mgmt_clk`` has its own
+DR-10). The leaf buffer sits beside the pin and is driven from the branch of
+the nearest register leaf or from one of the two branches above it,
+whichever with its size comes closest to the flops' mean arrival. The
+pins far out on the north row need the higher branches (runs r09 and r12). The clock script checks all 24 macro pins. ``mgmt_clk`` has its own
 small tree in the south.
 
 8.6 Hold room at macro inputs
@@ -729,6 +732,31 @@ simulation of the routed netlist, a four-state simulation after reset, clock
 insertion and skew, the SRAM path slack, the SLVT share, utilization,
 outline ratio, pin sides, macro orientation, chain balance and routing
 layers.
+
+9.1 RTL freeze
+==============
+
+The RTL is frozen as of the stale-head correction of the arbiter (section
+3.6), whose reason is the setup miss of the AR loop in run r10. The
+frozen RTL gives the figures below, from run r12. The synthesized area
+counts the macros at their Liberty area (5,595.5 um2) and the outline at
+their LEF area (5,711.6 um2).
+
+=====================================  ===========================
+Item                                   Frozen RTL
+=====================================  ===========================
+Cells after synthesis                  52,832
+Synthesized area                       12,241.0 um2, of which
+                                       6,645.5 um2 of cells
+Cell area after the scan swap          7,212.0 um2 (7,770 flops)
+Cells and macros after the swap        12,923.6 um2
+Core at 52%                            199.260 x 124.740 um
+Utilization of the core                51.99%
+Die                                    203.580 x 129.060 um
+=====================================  ===========================
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded here with it.
 
 ==========
 10 Budgets

@@ -93,29 +93,6 @@ puts "clock  [llength $leaves] register leaf buffers on the core tree"
 # Leaf buffers for the macro pins
 # ------------------------------------------------------------------
 
-# The branch net that drives a leaf, and up to two clock-buffer
-# branches above it, nearest first. A clock gate or the port ends the
-# climb.
-proc branches_above { net } {
-  set branches [list $net]
-  while { [llength $branches] < 3 } {
-    set driver [vcq::driver_of $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-    if { $net == "NULL" } {
-      break
-    }
-    lappend branches $net
-  }
-  return $branches
-}
-
 set macro_leaves {}
 set index 0
 foreach entry $::vcq::macro_clock_pins {
@@ -135,7 +112,7 @@ foreach entry $::vcq::macro_clock_pins {
       set best $distance
     }
   }
-  set branches [branches_above [[$nearest findITerm A] getNet]]
+  set branches [vcq::branches_above [[$nearest findITerm A] getNet]]
 
   # The buffer goes in the channel that the pin faces.
   set offset [vcq::dbu $pin_offset]
@@ -199,14 +176,6 @@ set wire_delay [dict create]
 foreach entry $macro_leaves {
   dict set wire_delay [lindex $entry 1] 0.0
 }
-proc move_input { buffer branch } {
-  set input [$buffer findITerm A]
-  if { [$input getNet] != $branch } {
-    $input disconnect
-    $input connect $branch
-  }
-}
-
 foreach round {1 2 3} {
   lassign [flop_mean $macro_leaves] mean count
   foreach entry $macro_leaves {
@@ -215,7 +184,7 @@ foreach round {1 2 3} {
     set chosen ""
     set error 0
     foreach branch $branches {
-      move_input $buffer $branch
+      vcq::move_input [$buffer findITerm A] $branch
       foreach master $leaf_masters {
         $buffer swapMaster $master
         set miss [expr { abs([arrival_of $pin] - $bare_target) }]
@@ -225,7 +194,7 @@ foreach round {1 2 3} {
         }
       }
     }
-    move_input $buffer [lindex $chosen 0]
+    vcq::move_input [$buffer findITerm A] [lindex $chosen 0]
     $buffer swapMaster [lindex $chosen 1]
     dict set bare $pin [arrival_of $pin]
   }

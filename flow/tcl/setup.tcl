@@ -149,6 +149,36 @@ namespace eval vcq {
     return NULL
   }
 
+  # The branch net that drives a clock leaf, and up to two clock-buffer
+  # branches above it, nearest first. A clock gate or the port ends the
+  # climb.
+  proc branches_above { net } {
+    set branches [list $net]
+    while { [llength $branches] < 3 } {
+      set driver [driver_of $net]
+      if { $driver == "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+      if { $net == "NULL" } {
+        break
+      }
+      lappend branches $net
+    }
+    return $branches
+  }
+
+  proc move_input { iterm branch } {
+    if { [$iterm getNet] != $branch } {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+
   proc single_input { inst } {
     set inputs {}
     foreach iterm [$inst getITerms] {
