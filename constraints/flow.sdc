@@ -39,3 +39,18 @@ set_multicycle_path 7 -hold  -start -from $test_pins
 # Crossings
 # ------------------------------------------------------------------
 source constraints/common/crossings.tcl
+
+# ------------------------------------------------------------------
+# SRAM paths
+# ------------------------------------------------------------------
+# Every functional path into or out of a macro must keep 60 ps of setup
+# slack at sign-off, because the macro models are estimates. The flow
+# repairs those paths against a period 60 ps shorter. The sign-off
+# modes do not carry this, and the SRAM check measures the margin.
+# Only register paths are tightened, since a path delay would override
+# the test pins' multicycle window.
+set sram_macros [get_cells -filter "ref_name =~ fake*" *]
+set sram_inputs [get_pins -of_objects $sram_macros -filter "direction == input && name !~ *clk"]
+
+set_max_delay 1190 -from [all_registers -clock_pins] -to $sram_inputs
+set_max_delay 1190 -from $sram_macros -to [all_registers -data_pins]

@@ -117,9 +117,11 @@ export POST_CTS_TCL           = $(FLOW_TCL)/clock_repair.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # Hold is repaired from here on at both corners. The margin, in ps,
-# covers the step from estimated to extracted wires. The macros' own
-# Liberty already asks 50 ps of hold at each of their inputs.
-export HOLD_SLACK_MARGIN = 10
+# covers the step from estimated to extracted wires, which cost up to
+# 7.5 ps at the fast corner (run r15), and leaves the 5 ps that flat
+# timing of the chip takes. The macros' own Liberty already asks 50 ps
+# of hold at each of their inputs.
+export HOLD_SLACK_MARGIN = 15
 
 # ------------------------------------------------------------------
 # Routing
@@ -132,13 +134,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/route_report.tcl
 # Detailed routing
 # ------------------------------------------------------------------
 
-# Each iteration after the fourth takes about half an hour on one
-# thread in the densest region (the command buffer's link registers
-# and their gated clock subtrees, run r13), whatever the thread count.
-# The router stops after the ninth iteration so that the routed
-# database is written in a working day; the markers left stand in the
-# DRC report and in the sign-off.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The router runs until no marker is left. Its threads are set in the
+# Makefile.
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # ------------------------------------------------------------------
 # Final

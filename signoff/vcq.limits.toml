@@ -92,7 +92,14 @@ macro_mw = { fakeram7_256x32 = 1.2, fakeregfile_64x64 = 1.8, fakeregfile_128x64 
 figure = "bench_cmds_per_cycle"
 min    = 1.0
 
-# Ingress to issue without contention
+# Ingress to issue without contention: the largest latency of the
+# uncontended run (FIGURE uncontended_latency_cycles)
 [[goal]]
-figure = "bench_max_uncontended_latency_cycles"
+figure = "bench_uncontended_latency_cycles"
 max    = 8
+
+# Outline at RTL freeze: the frozen scan-swapped cell area and the macros
+# at 52% starting utilization, 1.6:1, die 203.580 x 129.060 um
+[[goal]]
+figure = "die_area_um2"
+max    = 26275

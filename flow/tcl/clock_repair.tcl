@@ -1,7 +1,8 @@
 # ==================================================================
-# clock_repair.tcl    Macro leaves and timing repair after the tree
+# clock_repair.tcl    Gated subtrees, macro leaves and repair after the tree
 # ==================================================================
 
+source $::env(FLOW_TCL)/clock_gates.tcl
 source $::env(FLOW_TCL)/clock_macros.tcl
 
 # Port budgets count from the mean clock arrival, which the SDC finds

@@ -29,9 +29,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
-# Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+# Mesh. M8 and M9 carry no signal, so their straps are dense: a pair
+# of 1.6 um straps every 5.4 um covers 59% of each layer. At a 21.6 um
+# pitch (run r15) the drop reached 4.52% on VDD and 5.66% on VSS.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.0
 
 # Vias. The default via arrays between M6 and M7, and between M8 and
 # M9, break the cut spacing rules, so their cuts are spread.
