@@ -82,38 +82,36 @@ final: route
 
 # A repair round on the final database, written as a flow variant of
 # its own. The final report and the GDS are then made from it there.
+# The router of the round runs on the route stage's threads.
 ECO_VARIANT := eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(ECO_VARIANT)
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 eco: final
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	  ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
+	$(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(ECO_RESULTS)" PREVIOUS_RESULTS="$(FLOW_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_ECO)",$(STAGE))))) eco
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Every stage is rebuilt where its inputs changed, then the whole
-# sign-off runs in its own folder, then the project's checks. The
-# checks run even when sign-off fails, and either failure fails the
-# target. The gate-level checks simulate the routed netlist; the
+# Every stage is rebuilt where its inputs changed, the ECO round
+# included, then the whole sign-off runs in its own folder on the ECO's
+# database, then each of the project's checks. The checks run even when
+# sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the figures.
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(ECO_RESULTS)/6_final.v DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=rtl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

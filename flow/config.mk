@@ -149,3 +149,13 @@ export POST_FINAL_REPORT_TCL = $(FLOW_TCL)/final_report.tcl
 # so no metal fill is drawn. Filler cells close the rows in the route
 # stage.
 export USE_FILL = 0
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+# The round repairs on extracted wires, so its hold margin is the 5 ps
+# that the chip's flat timing takes, and a little more for the wires of
+# the inserted buffers.
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN  = 7

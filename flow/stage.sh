@@ -102,6 +102,18 @@ case $stage in
              '6_final.spef' '6_1_merged.gds' '6_final.gds')
     inputs=("$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
     ;;
+  eco)
+    section="ECO"
+    database=6_final.odb
+    previous=6_final.odb
+    outputs=('6_1_fill*' log:6_report.log log:eco.log '6_final.odb' '6_final.def' '6_final.v'
+             '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/eco.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
+    base=${PREVIOUS_RESULTS:?}
+    target="run RUN_SCRIPT=$tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DB=$base/6_final.odb \
+            ECO_SDC=$base/6_final.sdc ECO_SPEF=$base/6_final.spef ECO_OUT=$RESULTS/6_1_fill.odb \
+            && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
+    ;;
   *)
     echo "stage.sh: unknown stage '$stage'" >&2
     exit 2
@@ -120,11 +132,12 @@ trap 'rm -f "$listing"' EXIT
 {
   echo "settings ${FLOW_SETTINGS:-}"
   if [ -n "$previous" ]; then
-    if [ ! -f "$RESULTS/$previous.inputs" ]; then
+    previous_record=${PREVIOUS_RESULTS:-$RESULTS}/$previous.inputs
+    if [ ! -f "$previous_record" ]; then
       echo "stage.sh: $previous has no input record; run the earlier stage first" >&2
       exit 1
     fi
-    echo "previous $(head -n 1 "$RESULTS/$previous.inputs")"
+    echo "previous $(head -n 1 "$previous_record")"
   fi
   echo "$(sha256sum <<< "$settings" | cut -d' ' -f1) flow/config.mk up to $section"
   for file in "${inputs[@]}"; do

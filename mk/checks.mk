@@ -18,7 +18,9 @@ CHECKS_FAULTS = fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
 .PHONY: checks check-models check-vt check-xprop check-bist check-scan check-scan-ports \
         check-clock check-sram check-scripts-fail
 
-checks: check-vt check-xprop check-bist check-scan check-scan-ports check-clock check-sram
+CHECKS := check-vt check-xprop check-bist check-scan check-scan-ports check-clock check-sram
+
+checks: $(CHECKS)
 
 # ------------------------------------------------------------------
 # Cell models

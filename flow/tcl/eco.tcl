@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move.
 set unchanged {}
