@@ -540,6 +540,59 @@ inputs (read enable, read address, write enable and write address of a
 While ``test_mode`` is high, the read data is the bypass register with
 bit 0 XORed with the observation flop.
 
+With ``test_mode`` high and ``scan_en`` low, as in the ``capture`` mode,
+the block runs from its two clocks as in functional operation, except for
+the reset chains and the macro reads described below. The registers held
+in flops, the credit flags and the handshake rules of every port behave as
+in the ``func`` mode.
+
+Each reset pin drives the two flops after its synchronizer directly, so
+that a tester controls the reset at the capture clock. Assertion takes
+effect at the same edges as in section 6.2. After release the first of the
+two flops rises at edge 1 and the last at edge 2, and the logic runs from
+edge 3 instead of edge 5. The core ports stay gated and every ``in_full``
+bit stays high through edge 2. From edge 3 the flags follow the credit rule
+of the VCQ block interface, section 5.2, so after a core reset every flag
+of a queue below ``QUEUES`` falls at edge 3 and stays low through the
+initialization. The management side gates ``reg_ack`` in the same way
+through edge 2 after its own release.
+
+Every macro read returns the collar's value in place of the stored word.
+Writes store as in functional operation, the initialization of section 4.2
+zeroes the macros as usual, and the contents are kept when ``test_mode``
+falls. The value that a read returns is set by the macro's pins at the read
+edge. The write data of the map banks is ``TBL_LO`` at every edge when the
+last ``TBL_CMD`` had ``RAW`` set, and otherwise ``TBL_LO`` bits 25:0 with
+their computed check bits. The owner-record macro carries ``TBL_ADDR.INDEX``
+bits 5:0 on its write address and ``TBL_HI`` and ``TBL_LO`` on its write
+data at every edge. A table read enables only its own bank or macro, with
+``INDEX`` as its address and its write enable low. What a table read then
+leaves in the table data registers is given below.
+
+=======================  ==============================================  ===============
+Table read               ``TBL_LO``                                      ``TBL_HI``
+=======================  ==============================================  ===============
+Map, ``RAW``             ``TBL_LO`` with bit 0 inverted when ``INDEX``   Zero
+                         bits 7:0 hold an even number of ones
+Map, corrected           ``TBL_LO`` bits 25:0 with the check bits read   Zero
+                         as zero, since an inverted bit 0 is a
+                         corrected single-bit error
+Owner record             ``TBL_LO`` with bit 0 inverted                  Unchanged
+Progress record          Not defined                                     Zero
+Index beyond the table   Zero                                            Zero
+=======================  ==============================================  ===============
+
+A progress-record read is not defined because that macro's write port
+carries the last command of the rewrite stage. The other macro pins follow
+the commands in the pipeline, so a command's owner record, map entries,
+buffer entry and completion record are not defined in this mode.
+``CTRL.EN`` is left clear while ``test_mode`` is high, and the issued
+commands, error events and completions are not defined if it is set. A
+memory test is run with ``test_mode`` low, because the collars would
+compare the bypass value. ``test_mode`` changes only while both resets are
+asserted, or while the unit is idle (``STATUS.IDLE``) with no register
+access in flight.
+
 7.4 Clock gates
 ===============
 
@@ -648,8 +701,14 @@ Layers  Use
 ======  ==================================================================
 M1, M2  Standard-cell rails
 M5, M6  Straps over the core, which also join the macros' M4 supply pins
-M8, M9  Mesh that carries the block's supply pins
+M7      Straps of 0.544 um every 10.8 um
+M8, M9  Mesh of 1.6 um strap pairs every 5.4 um, which carries the block's
+        supply pins
 ======  ==================================================================
+
+M8 and M9 carry no signal, so the mesh covers 59% of each layer. With
+pairs every 21.6 um (run r15) the drop reached 4.52% on VDD and 5.66% on
+VSS at 90.7 mW.
 
 The static drop is computed with the supply fed at the chip's bump sites
 over the block. The bumps are taken on a 50 um pitch, and the VSS bumps are
@@ -673,8 +732,47 @@ in all. The block is one level, so the whole 2% is its own.
 The ``core_clk`` tree is one balanced tree from the pin at the south centre
 to every flop and to the 24 macro clock pins (``clk`` on each 256x32 macro,
 ``rclk`` and ``wclk`` on each register file). Insertion delay is at most
-350 ps and skew within 80 ps, at flops and macro clock pins alike, which
-matches the fetch engine and the invalidation pipeline on the same root.
+350 ps and skew within 80 ps, at flops and macro clock pins alike and at SS
+and FF on extracted wires, which matches the fetch engine and the
+invalidation pipeline on the same root. Registers on port paths stay
+within 62.5 ps (5% of the period) of the mean arrival. The plan of the tree
+is given in the table below.
+
+=======================  ====================================================================
+Item                     Plan
+=======================  ====================================================================
+Root                     ``core_clk`` pin at the south centre, on M5, driving the first
+                         trunk buffer
+Trunk and branch layers  M4 to M7, with the trunk nets on a double-spacing rule
+Wire model of the        M5 (19 ohm/um) instead of the platform's mean clock layer (51 ohm/um)
+tree builder
+Tree buffers             BUFx12 in SLVT, one size for the whole register tree
+Clock gates              ICG, each a sink of the register tree at the level that the tree
+                         builder gives it
+Below each clock gate    One chain of one to three buffers (BUFx2 to BUFx12, SLVT) on a plain
+                         net to all of the gate's flops, sized so that the flops arrive at
+                         the mean of the ungated flops within a slew of 55 ps at SS
+Macro clock pins         One leaf buffer beside each pin (BUFx2 to BUFx12f, SLVT), on a
+                         register branch, sized to the flops' mean arrival
+``mgmt_clk``             Small tree of its own in the south
+=======================  ====================================================================
+
+The tree builder gives each gated net of 8 to 17 flops a root buffer and
+two leaves, each on a double-spacing rule. Under the command buffer's 128
+link gates, which sit in a 20 x 10 um region, these buffers and rules
+crowded the link registers, and the router left its last markers there
+(runs r13 and r15). The same subtrees also set the widest arrivals of the
+tree, 269 and 328 ps at SS on placement wires, against 293 to 325 ps at
+the ungated flops. Each gated subtree is therefore cut back to one chain
+of buffers on a plain net, sized to the ungated flops' mean arrival. On the
+placement of run r17 this brought skew at SS from 59.4 ps to 34.7 ps, with
+insertion at 325.4 ps.
+
+Routed wires add delay to the tree. Run r15 gained 37 ps of insertion and
+45 ps of skew from global route to the extracted layout, most of it on
+the clock nets of the link region. After global route the tree must
+therefore show at most 330 ps of insertion and 50 ps of skew at SS, and
+50 ps of skew at FF, which leaves 20 ps and 30 ps for that growth.
 
 Each macro clock pin is 25 fF, about the load of fifty flop clock pins
 (0.54 fF each). Left to itself, the tree builder puts the macros on a tree
@@ -685,8 +783,8 @@ register tree, each on a leaf buffer sized for its load (VCQ design review,
 DR-10). The leaf buffer sits beside the pin and is driven from the branch of
 the nearest register leaf or from one of the two branches above it,
 whichever with its size comes closest to the flops' mean arrival. The
-pins far out on the north row need the higher branches (runs r09 and r12). The clock script checks all 24 macro pins. ``mgmt_clk`` has its own
-small tree in the south.
+pins far out on the north row need the higher branches (runs r09 and r12).
+The clock script checks all 24 macro pins.
 
 8.6 Hold room at macro inputs
 =============================
@@ -705,6 +803,12 @@ Macro                    Count  Inputs                                          
 A delay cell (HB1xp67) gives about 12 ps at the fast corner, and each
 channel leaves room for five of them on every macro input that it serves. That is
 1,360 x 5 x 0.0583 = 397 um2, or 1.8% of the core.
+
+The chip carries eight instances of the block, and flat timing at the top
+reads hold inside a block a few ps worse than the block alone. Hold
+therefore keeps at least 5 ps of slack at SS and FF on extracted wires.
+The flow repairs hold at both corners with 15 ps of margin, since the step
+from estimated to extracted wires cost up to 7.5 ps at FF (run r15).
 
 ================
 9 Implementation
@@ -776,15 +880,18 @@ The main budgets and the check that holds each are listed below.
 Budget                         Figure                              Checked by
 =============================  ==================================  ===============================================
 Ingress to issue               8 cycles, no reserve                Testbench run ``+test=latency``
-                                                                   (``bench_max_uncontended_latency_cycles``)
+                                                                   (``bench_uncontended_latency_cycles``)
 Throughput                     1.000 command per cycle             Testbench run ``+test=workload``
                                                                    (``bench_cmds_per_cycle``)
-Setup and hold                 0 ps slack, 5% OCV, 37 ps and 8 ps  Sign-off timing
+Setup                          0 ps slack, 5% OCV, 37 ps           Sign-off timing
+Hold                           5 ps slack, 5% OCV, 8 ps, at SS     Sign-off timing
+                               and FF on extracted wires
 Port budgets                   Section 2.2                         Sign-off timing
 Crossings                      1.25 ns maximum delay               Sign-off timing
 SRAM paths                     60 ps setup slack                   Own SRAM path script
-Clock                          350 ps insertion, 80 ps skew        Clock script on the post-CTS and routed
-                                                                   databases
+Clock                          350 ps insertion, 80 ps skew; at    Clock script on the post-CTS, global-route
+                               global route 330 ps and 50 ps       and routed databases
+Die area                       26,275 um2 (203.580 x 129.060 um)   Sign-off goal ``die_area_um2``
 Static IR drop                 2% per rail                         Sign-off ir
 SLVT                           35% of cells                        Own cell script
 Scan                           24 chains within 2%                 Own chain script, scan shift simulation

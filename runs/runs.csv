@@ -15,3 +15,4 @@ r13_route,detailed route (stopped),-,-,-,0,198 router markers,13782
 r14_cts,clock tree (trial; stopped),-41.1,-13355.0,-,-,-,-
 r15_route,detailed route and sign-off,-60.1,-2968.5,2.5,0,119 router markers,13718
 r16_cts,clock tree and global route (trial),0.1,0.0,7.4,0,-,-
+r17_grt,global route,-8.9,-9.6,14.6,0,-,13661
