@@ -75,7 +75,8 @@
       "+test=buffer +seed=8",
       "+test=neighbour +seed=9",
       "+test=scenarios +seed=10",
-      "+test=qcfg +seed=11"
+      "+test=qcfg +seed=11",
+      "+test=testmode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

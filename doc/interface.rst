@@ -50,7 +50,7 @@ Port                Dir    Width   Clock       Function
 ``bist_start``      in     1       async       Memory test start, a static level
 ``bist_done``       out    1       core_clk    Last memory test has ended
 ``bist_fail``       out    1       core_clk    Last memory test found a fault
-``test_mode``       in     1       static      Scan test mode
+``test_mode``       in     1       static      Scan test mode, changed as noted below
 ``scan_en``         in     1       shift       Scan shift enable
 ``scan_in``         in     24      shift       Scan chain inputs
 ``scan_out``        out    24      shift       Scan chain outputs
@@ -58,7 +58,13 @@ Port                Dir    Width   Clock       Function
 
 ``scan_out`` is tied low in the RTL. The chains are stitched after placement.
 ``test_mode`` and ``scan_en`` are low in functional operation and during a
-memory test.
+memory test. ``test_mode`` changes only while both resets are asserted, or
+while the unit is idle (``STATUS.IDLE`` set) with no register access in
+flight. With ``test_mode`` high and ``scan_en`` low, each reset bypasses its
+synchronizer, so the logic of its domain runs from the third clock edge
+after release and ``in_full`` falls at that edge, and every macro read
+returns the value of its scan bypass. The outcome at the ports is given in
+the VCQ block specification, section 7.3.
 
 2 Command format
 ================
@@ -341,6 +347,13 @@ The register port is a four-phase handshake. The requester raises
 VCQ performs the access and raises ``reg_ack``, the requester lowers
 ``reg_req``, and the VCQ lowers ``reg_ack``. ``reg_rdata`` is valid while
 ``reg_ack`` is high. A new request may be raised once ``reg_ack`` is low.
+
+``reg_rdata`` changes only at the ``mgmt_clk`` edge at which ``reg_ack``
+rises. It then takes the register's value for a read and zero for a write,
+and holds it until the next such edge. A management reset clears it to
+zero, so after a management reset it reads zero until the next access is
+acknowledged, even while the core still holds the acknowledge of an access
+from before the reset.
 
 Both levels cross between the clock domains through two-stage
 synchronizers, and every register lives in the core domain. An access to an

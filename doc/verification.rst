@@ -23,8 +23,17 @@ Every run checks each issued command and completion against the model,
 the order within each queue, that no tag is issued while outstanding, the
 per-queue and buffer bounds, the ``in_full`` flags, that outputs change
 only at clock edges, and at the end that every accepted command was
-issued, dropped or rejected. The runs are listed below with what each
-adds. They are built once by Verilator and take about 21 s together.
+issued, dropped or rejected. After each core reset it checks that
+``in_full`` stays high until the logic runs and falls at that edge (edge 5
+after release, or edge 3 in test mode). On the register port it checks
+that ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises or
+to zero in a management reset, and that a write is acknowledged with zero
+read data. The runs are listed below with what each adds. They are built
+once by Verilator. In the bench check of ``signoff run signoff/vcq.toml
+--only lock,design,bench`` the eleven runs of the design's bench took 47 s
+together on a machine shared with the layout flow. Before the register
+port checks were added, the same runs took 43 s in a mutant check on that
+machine. The bench check warns above 40 s.
 
 =========================  ====================================================================
 Run                        Checks
@@ -39,7 +48,9 @@ Run                        Checks
 ``+test=syncs``            Late and reordered acks, two syncs with ``cpl_ready`` low, the DR-4
                            sequence, two syncs behind a slow command in every queue, stray acks
 ``+test=resets``           Each reset alone in mid-traffic, core reset asserted across a cycle,
-                           an access in the first cycle after each release
+                           an access in the first cycle after each release, and a management
+                           reset while the core acknowledge is high and ``core_clk`` is stopped,
+                           with ``reg_ack`` and ``reg_rdata`` held at zero after the release
 ``+test=regport``          Table and owner writes in mid-traffic, raw reads, QCFG, QSTAT,
                            QINDEX of every queue, counters, undefined addresses, round-robin order
 ``+test=bist``             Memory test from CTRL and from ``bist_start`` during traffic, the
@@ -54,6 +65,12 @@ Run                        Checks
                            queue, searched to the cycle at which the rejection falls one cycle
                            ahead of the write, then every queue at that offset, with the
                            ``in_full`` flag checked against the old or new credit
+``+test=testmode``         ``test_mode`` high from power-up with ``scan_en`` low: the shortened
+                           reset sequence and ``in_full`` after the power-up and a later core
+                           reset, a management reset, the flop registers, raw and corrected
+                           reads of all 12 map banks with complementary data and both address
+                           parities, owner-record reads, indices beyond the tables, and table
+                           writes read back after ``test_mode`` falls
 =========================  ====================================================================
 
 ======================
@@ -61,47 +78,62 @@ Run                        Checks
 ======================
 
 The figures below are from ``signoff run signoff/vcq.toml --only
-coverage,mutants`` on the current RTL. Coverage passed
-its bars of 90% of lines and branches. Of the mutants, 26 of 30 drawn
-over all modules and at least 14 of 20 in control logic were caught.
+coverage,mutants`` on the current RTL, with the test mode run and the
+extended resets run among the design's twelve runs. Coverage passed its
+bars of 90% of lines and branches, and every mutant of the draw was
+caught.
+
+===============================  ================
+Figure                           Twelve runs
+===============================  ================
+Lines                            98.4%
+Branches                         97.9%
+Mutants over all modules         30 of 30
+Mutants in control logic         20 of 20
+===============================  ================
+
 A first draw left a foreign completion releasing a queue's second sync, a
 QINDEX write landing on another queue and two completions of one edge at
-one entry of the completion order uncaught; the syncs, regport and
-scenarios runs were extended for them, and the last draw catches 27 of
-30 over all modules. A clock gate of one queue's configuration shifted by
-half a cycle then survived, and the qcfg run was added for it. The draw
-with the qcfg run catches 28 of 30 over all modules and 19 of 20 in
-control logic.
+one entry of the completion order uncaught. The syncs, regport and
+scenarios runs were extended for them, and the next draw caught 27 of 30
+over all modules. A clock gate of one queue's configuration shifted by
+half a cycle then survived, and the qcfg run was added for it, after which
+28 of 30 over all modules and 19 of 20 in control logic were caught. The
+three mutants that still survived then are caught by the runs below.
 
-The mutants that still survive are listed below. None has a test yet.
-A run for the two scan mutants was planned from the specification and
-not written, since no expected value can be derived until the
-specification gives each macro's write data, write address and enables
-in cycles without a write.
+=============================================================  ======================  ==============================================
+Former survivor                                                Caught by               Check that fails
+=============================================================  ======================  ==============================================
+Bit 11 of the scan bypass register of vSID bank 4 stuck at 1   ``+test=testmode``      Raw map read of bank 4 returns the wrong
+                                                                                       ``TBL_LO``
+Scan observation XOR of the owner-record wrapper inverted      ``+test=testmode``      Owner-record read returns ``TBL_LO`` with
+                                                                                       bit 0 not inverted
+Register port read data updated with the request low           ``+test=resets``        ``reg_rdata`` takes the old read data while
+                                                                                       ``reg_ack`` stays low after the management
+                                                                                       reset
+=============================================================  ======================  ==============================================
 
-==========================================================  ================================================
-Survivor                                                    Why no run catches it
-==========================================================  ================================================
-Scan bypass bit of a vSID bank stuck                        In ``test_mode`` a read returns what the collar
-                                                            took from the macro's write data, enable and
-                                                            address pins at the read edge (section 7.3 of the
-                                                            specification), and the specification does not
-                                                            give those pins outside a write
-Scan observation XOR of the owner record wrapper            As above
-Register port read data updated with the request low        Read data is defined only while ``reg_ack`` is
-                                                            high, and the state arises only right after a
-                                                            management reset
-==========================================================  ================================================
+Each new check was also seen to fail on a planted fault in a scratch copy
+outside the repository: each of the three mutants written into the RTL,
+the expected ``in_full`` edge moved one edge early in both modes and one
+edge late in test mode, and write read data left unzeroed in the core.
 
 =========
 3 Gaps
 =========
 
-No testbench run holds ``test_mode`` high. A probe of the bench with
-``test_mode`` high from power-up, outside the test command, saw ``in_full``
-low four cycles after the core reset was released, while the reset
-behaviour of the interface has every flag high until the initialization
-ends. The queue state is then read through the macro bypass, and the
-specification does not say how the block behaves in ``test_mode`` outside
-scan. The gate-level scan, BIST and four-state checks are listed in the
-sign-off section of the README.
+The test mode run covers what the VCQ block specification, section 7.3,
+defines for ``test_mode`` high with ``scan_en`` low. A progress-record
+read, command traffic and a memory test in that mode are not defined
+there, and no run makes them. Scan shift is not simulated by the
+testbench. The gate-level scan, BIST and four-state checks are listed in
+the sign-off section of the README. The test mode run has not been
+simulated on the synthesized or the final netlist.
+
+An earlier probe with ``test_mode`` high from power-up reported ``in_full``
+low four cycles after the core reset was released, against flags held
+high until the initialization ends. The interface holds the flags high
+only while the core is in reset and lets them follow the credit rule
+during the initialization in both modes. The difference was the bypassed
+reset synchronizer, which starts the logic at edge 3 in place of edge 5,
+and section 7.3 of the specification now states it.

@@ -58,13 +58,17 @@ module vcq_tb;
   real core_period = 1.25;
   real mgmt_period = 10.0;
   bit  clocks_on   = 1'b1;
+  bit  core_held   = 1'b0;
 
+  // core_held stops core_clk low after its next falling edge
   initial begin
     core_clk = 1'b0;
     void'($value$plusargs("period_ns=%f", core_period));
     while (clocks_on) begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk && core_held)
+        wait (!core_held);
     end
   end
 
@@ -175,7 +179,7 @@ module vcq_tb;
     core_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     bist_start = 1'b0;
-    test_mode  = 1'b0;
+    test_mode  = $test$plusargs("test=testmode");
     scan_en    = 1'b0;
     scan_in    = 24'd0;
     cpl_ready  = 1'b0;
@@ -189,7 +193,8 @@ module vcq_tb;
 
   // Core reset: the logic is in reset from the third edge after
   // core_rst_n falls, through the synchronizer and two more flops, and
-  // the ports stay idle until five edges after release
+  // the ports stay idle until five edges after release, or three in
+  // test mode, where the synchronizer is bypassed
   int      reset_edges   = 0;
   int      release_edges = -1;
   bit      reset_applied = 1'b0;
@@ -237,6 +242,11 @@ module vcq_tb;
     model.fail(message);
   endfunction
 
+  // First edge after a core reset release at which the logic runs
+  function int run_edge();
+    return test_mode ? 3 : 5;
+  endfunction
+
   always @(negedge core_rst_n) begin
     core_reset_time = $realtime;
     reset_edges   = 0;
@@ -271,7 +281,10 @@ module vcq_tb;
       prev_iss_valid = 1'b0;
       prev_cpl_valid = 1'b0;
     end
-    if (release_edges > 5) begin
+    if (release_edges > run_edge()) begin
+      if (monitor_on && in_full[QUEUES-1:0] !== '0)
+        fail($sformatf("in_full 0x%016h at cycle %0d, edge %0d after the core reset was released, when every flag must have fallen with the logic running and no command held (test_mode %b)",
+                       in_full, cycle, release_edges - 1, test_mode));
       ports_gated   = 1'b0;
       reset_edges   = -1;
       release_edges = -1;
@@ -596,6 +609,7 @@ module vcq_tb;
   bit          prev_reg_ack     = 1'b0;
   logic [31:0] prev_reg_rdata   = 32'd0;
   bit          request_seen     = 1'b0;
+  bit          prev_mgmt_reset  = 1'b0;
 
   always @(negedge mgmt_rst_n)
     mgmt_reset_time = $realtime;
@@ -613,6 +627,8 @@ module vcq_tb;
         fail("reg_ack rose without a request");
       if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
         fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", prev_reg_rdata, reg_rdata));
+      else if (!reg_ack && reg_rdata != prev_reg_rdata && !((!mgmt_rst_n || prev_mgmt_reset) && reg_rdata == 32'd0))
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack stayed low", prev_reg_rdata, reg_rdata));
     end
     if (reg_req)
       request_seen = 1'b1;
@@ -620,8 +636,9 @@ module vcq_tb;
       request_seen = reg_req;
     if (!mgmt_rst_n)
       request_seen = 1'b0;
-    prev_reg_ack   = reg_ack;
-    prev_reg_rdata = reg_rdata;
+    prev_reg_ack    = reg_ack;
+    prev_reg_rdata  = reg_rdata;
+    prev_mgmt_reset = !mgmt_rst_n;
   end
 
   always @(reg_ack)
@@ -736,6 +753,8 @@ module vcq_tb;
       model.write_abort(address, wdata);
     else if (write)
       model.write_end(address, wdata);
+    if (write && !aborted && rdata !== 32'd0)
+      fail($sformatf("register write 0x%04h acknowledged with reg_rdata 0x%08h, not zero", address, rdata));
     access_open = 1'b0;
   endtask
 
@@ -1770,7 +1789,41 @@ module vcq_tb;
       $display("resets: management reset %0d in a register write, command flow untouched", j);
     end
 
-    finish_run($sformatf("%0d core resets asserted at points across a cycle with traffic, syncs and register writes in flight; %0d management resets in a register write; accesses in the first cycle after each release",
+    // Management reset with the core acknowledge still high. core_clk
+    // stops while reg_ack is high, so the acknowledge level is still
+    // seen when the management logic runs again, and reg_rdata must
+    // keep the zero of the reset until the next access is acknowledged.
+    access_done = 1'b0;
+    fork
+      begin
+        register_read(REG_ID, data);
+        access_done = 1'b1;
+      end
+    join_none
+    while (!reg_ack)
+      @(posedge mgmt_clk);
+    core_held = 1'b1;
+    #(mgmt_period * 0.4);
+    mgmt_rst_n = 1'b0;
+    wait_mgmt(3);
+    #(mgmt_period * 0.35);
+    mgmt_rst_n = 1'b1;
+    mgmt_resets++;
+    for (int k = 0; k < 10; k++) begin
+      @(posedge mgmt_clk);
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+        fail($sformatf("reg_ack %b reg_rdata 0x%08h %0d mgmt_clk edges after a management reset released with the core acknowledge held high; both must stay zero until the next access",
+                       reg_ack, reg_rdata, k + 1));
+    end
+    core_held = 1'b0;
+    while (!access_done)
+      @(posedge mgmt_clk);
+    register_write(REG_QCFG + 14'(4 * 2), 32'h0000_0A24);
+    reg_check(REG_QCFG + 14'(4 * 2), 2);
+    reg_check(REG_ID);
+    $display("resets: management reset with core_clk stopped and the acknowledge high, reg_rdata held at zero");
+
+    finish_run($sformatf("%0d core resets asserted at points across a cycle with traffic, syncs and register writes in flight; %0d management resets in a register access, one with core_clk stopped and the acknowledge high; accesses in the first cycle after each release",
                          core_resets, mgmt_resets));
   endtask
 
@@ -2748,6 +2801,137 @@ module vcq_tb;
                          qcfg_trials, qcfg_cleared, qcfg_stopped, qcfg_boundary));
   endtask
 
+  // ----------------------------------------------------------------
+  // Test mode with scan_en low
+  // ----------------------------------------------------------------
+
+  int testmode_reads = 0;
+
+  task automatic bypass_read(int sel, int index, logic [31:0] lo, logic [31:0] hi, bit raw,
+                             logic [31:0] expect_lo, logic [31:0] expect_hi, string what);
+    logic [31:0] data;
+    string       kind;
+    if (raw)
+      kind = "raw";
+    else
+      kind = "corrected";
+    register_write(REG_TBL_ADDR, {18'd0, table_address(sel, index)});
+    register_write(REG_TBL_LO, lo);
+    register_write(REG_TBL_HI, hi);
+    register_write(REG_TBL_CMD, {30'd0, raw, 1'b0});
+    register_read(REG_TBL_LO, data);
+    if (data !== expect_lo)
+      fail($sformatf("test mode, %s index %0d: TBL_LO reads 0x%08h after a %s read with TBL_LO 0x%08h, expected 0x%08h",
+                     what, index, data, kind, lo, expect_lo));
+    register_read(REG_TBL_HI, data);
+    if (data !== expect_hi)
+      fail($sformatf("test mode, %s index %0d: TBL_HI reads 0x%08h after a read with TBL_HI 0x%08h, expected 0x%08h",
+                     what, index, data, hi, expect_hi));
+    testmode_reads++;
+  endtask
+
+  // Registers in flops read as in functional operation
+  task automatic check_flop_registers();
+    reg_check(REG_ID);
+    reg_check(REG_CTRL);
+    reg_check(REG_BIST);
+    reg_check(REG_ECC_COUNT);
+    reg_check(REG_STRAY_ACK);
+    reg_check(REG_TBL_ADDR);
+    for (int q = 0; q < 4; q++) begin
+      reg_check(REG_QCFG + 14'(4 * q), q);
+      reg_check(REG_QSTAT + 14'(4 * q), q);
+      reg_check(REG_QINDEX + 14'(4 * q), q);
+    end
+  endtask
+
+  task automatic run_testmode();
+    logic [31:0] pattern;
+    logic [31:0] high;
+    logic [7:0]  address;
+    int          index;
+    int          sel;
+    int          stored [2];
+
+    watchdog_ns = 200000;
+    if (!test_mode)
+      fail("bench: test_mode low in the test mode run");
+    in_ready_must_be_low = 1'b1;
+    wait_init_done();
+    check_flop_registers();
+    for (int q = 0; q < 4; q++)
+      register_write(REG_QCFG + 14'(4 * q), {1'b0, 19'd0, 4'(q + 1), 8'(8 + 4 * q)});
+
+    // Map banks: the bank's write data at the read edge, bit 0 XOR the
+    // parity of chip enable (1), write enable (0) and address
+    for (int bank = 0; bank < 12; bank++) begin
+      sel = bank < 8 ? SEL_VSID : SEL_VASID;
+      for (int pass = 0; pass < 2; pass++) begin
+        pattern = pass == 0 ? random.word() : ~pattern;
+        do
+          address = 8'(random.word());
+        while ((^address) != pass[0]);
+        index = (bank % 8) * 256 + int'(address);
+        bypass_read(sel, index, pattern, random.word(), 1'b1,
+                    pattern ^ {31'd0, ~^address}, 32'd0, $sformatf("map bank %0d", bank));
+      end
+      bypass_read(sel, index, pattern, 32'd0, 1'b0, {6'd0, pattern[25:0]}, 32'd0,
+                  $sformatf("map bank %0d", bank));
+    end
+
+    // Owner records: write port at INDEX with TBL_HI:TBL_LO, read port
+    // at INDEX, so the parity is always 1
+    for (int i = 0; i < 6; i++) begin
+      index   = i == 0 ? 0 : (i == 1 ? 63 : random.range(1, 62));
+      pattern = random.word();
+      high    = random.word();
+      bypass_read(SEL_OWNER, index, pattern, high, i[0], pattern ^ 32'd1, high, "owner record");
+    end
+    bypass_read(SEL_OWNER, 64 + random.range(0, 63), random.word(), random.word(), 1'b0, 32'd0, 32'd0, "owner record");
+    bypass_read(SEL_VASID, 1024 + random.range(0, 1023), random.word(), random.word(), 1'b1, 32'd0, 32'd0, "vASID map");
+
+    check_flop_registers();
+    $display("testmode: %0d table reads through the collars of 12 map banks and the owner records", testmode_reads);
+
+    // Core reset: logic runs from the third edge after release
+    wait_cycles(10);
+    core_reset_pulse(0.4 * core_period, 4, 0.3 * core_period, 1'b0);
+    model.init_done = 1'b0;
+    wait_init_done();
+    check_flop_registers();
+    bypass_read(SEL_VSID, 5 * 256 + 3, 32'hC3A5_0F96, 32'd0, 1'b1, 32'hC3A5_0F97, 32'd0, "map bank 5");
+    bypass_read(SEL_OWNER, 17, 32'h0123_4567, 32'h89AB_CDEF, 1'b1, 32'h0123_4566, 32'h89AB_CDEF, "owner record");
+
+    // Management reset: an access in the first cycle after release
+    wait_mgmt(2);
+    #(mgmt_period * 0.3);
+    mgmt_rst_n = 1'b0;
+    wait_mgmt(3);
+    #(mgmt_period * 0.45);
+    mgmt_rst_n = 1'b1;
+    reg_check(REG_ID);
+    reg_check(REG_QCFG + 14'(4 * 3), 3);
+    $display("testmode: core reset and management reset with the synchronizers bypassed");
+
+    // Entries written in test mode read back once test_mode falls with
+    // the unit idle
+    stored[0] = random.range(0, VSID_ENTRIES - 1);
+    stored[1] = random.range(0, QUEUES - 1);
+    table_write(SEL_VSID, stored[0], {6'd0, 26'(random.word())});
+    owner_vmid[stored[1]] = 16'(random.word());
+    owner_write(stored[1]);
+    wait_cycles(20);
+    test_mode = 1'b0;
+    table_check(SEL_VSID, stored[0]);
+    table_check(SEL_VSID, stored[0], 1'b1);
+    table_check(SEL_OWNER, stored[1]);
+    table_check(SEL_PROGRESS, random.range(0, QUEUES - 1));
+    in_ready_must_be_low = 1'b0;
+
+    finish_run($sformatf("test_mode high from power-up with scan_en low: in_full and the port outputs across the power-up reset and a core reset, %0d table reads through the collars of the 12 map banks and the owner records, flop registers, a management reset, and table writes read back after test_mode fell",
+                         testmode_reads));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -2778,6 +2962,7 @@ module vcq_tb;
       "neighbour": run_neighbour();
       "scenarios": run_scenarios();
       "qcfg":      run_qcfg();
+      "testmode":  run_testmode();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_report("setup");
