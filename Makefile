@@ -42,7 +42,8 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 export FLOW_HOME
 
 .PHONY: all synth floorplan gplace place cts grt route final eco signoff ci-flow model \
-        check-floorplan check-flow test-checks picture route-picture clean-flow
+        check-floorplan check-flow test-checks pictures picture route-picture \
+        congestion-picture clock-picture clean-flow
 
 all: place
 
@@ -132,23 +133,47 @@ check-floorplan:
 test-checks:
 	ORFS="$(ORFS)" $(PROJECT)/tests/check_floorplan_flipped.sh $(CHECK_DB)
 
-# Picture of the placed block for runs/ and the README
-picture:
-	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_RECTS=$(FLOW_WORK)/place.rects \
-	  openroad -no_init -exit $(PROJECT)/scripts/layout_picture.tcl
-	klayout -zz -rd rects=$(FLOW_WORK)/place.rects -rd png=$(PROJECT)/runs/place.png \
-	  -r $(PROJECT)/scripts/layout_picture.py
-	rm -f $(PROJECT)/runs/place.png.gds
-
-# Picture of the routed block, from the final GDS
-route-picture:
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd png=$(PROJECT)/runs/route.png -r $(PROJECT)/scripts/layout_picture.py
-
 ci-flow: gplace
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-floorplan
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+# OpenROAD writes the shapes of a database to a text file, and KLayout
+# draws them with Qt, which needs no display in offscreen mode. The
+# routed picture takes the latest routed database, or the global
+# route's until detailed routing has run. ROUTE_GDS=FILE draws the
+# metals of a GDS instead of the database's wires.
+PICTURE_WORK ?= $(PROJECT)/build/picture
+ROUTE_DB     ?= $(lastword $(wildcard $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb))
+ROUTE_GDS    ?=
+
+picture_data = mkdir -p $(PICTURE_WORK) && \
+  PICTURE_DB=$(1) PICTURE_VIEW=$(2) PICTURE_DATA=$(PICTURE_WORK)/$(2).txt \
+  openroad -no_init -exit $(PROJECT)/scripts/layout_picture.tcl
+picture_draw = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx \
+  -rd data=$(PICTURE_WORK)/$(1).txt -rd png=$(PROJECT)/runs/$(2) $(3) \
+  -r $(PROJECT)/scripts/layout_picture.py
+
+pictures: picture route-picture congestion-picture clock-picture
+
+picture:
+	$(call picture_data,$(FLOW_RESULTS)/3_place.odb,place)
+	$(call picture_draw,place,place.png)
+
+route-picture:
+	$(call picture_data,$(ROUTE_DB),route)
+	$(call picture_draw,route,route.png,$(if $(ROUTE_GDS),-rd gds=$(ROUTE_GDS)))
+
+congestion-picture:
+	$(call picture_data,$(FLOW_RESULTS)/5_1_grt.odb,congestion)
+	$(call picture_draw,congestion,grt_congestion.png)
+
+clock-picture:
+	$(call picture_data,$(FLOW_RESULTS)/4_cts.odb,clock)
+	$(call picture_draw,clock,clock_tree.png)
 
 # ------------------------------------------------------------------
 # Models
