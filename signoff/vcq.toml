@@ -163,6 +163,20 @@ from   = ["core_rst_n", "mgmt_rst_n"]
 reason = "asserted asynchronously, released through a two-stage synchronizer in its own domain"
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make views builds them from the database above, and make views-commit
+# copies them to views/
+[[rebuilt]]
+committed = "views/vcq.lef"
+built     = "build/views/vcq.lef"
+
+[[rebuilt]]
+committed = "views/vcq_*.lib"
+built     = "build/views/vcq_*.lib"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
