@@ -112,7 +112,8 @@ signoff: eco
 	  $(MAKE) --no-print-directory $$check NETLIST=$(ECO_RESULTS)/6_final.v DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=rtl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

@@ -610,6 +610,7 @@ module vcq_tb;
   logic [31:0] prev_reg_rdata   = 32'd0;
   bit          request_seen     = 1'b0;
   bit          prev_mgmt_reset  = 1'b0;
+  bit          mgmt_reset_seen  = 1'b0;
 
   always @(negedge mgmt_rst_n)
     mgmt_reset_time = $realtime;
@@ -625,7 +626,12 @@ module vcq_tb;
         fail("reg_ack high during a management reset");
       if (reg_ack && !prev_reg_ack && !request_seen && mgmt_rst_n)
         fail("reg_ack rose without a request");
-      if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
+      // Read data is defined from the first management reset on, so a
+      // netlist that powers up with random flop values is not judged
+      // before it.
+      if (!mgmt_reset_seen)
+        ;
+      else if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
         fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", prev_reg_rdata, reg_rdata));
       else if (!reg_ack && reg_rdata != prev_reg_rdata && !((!mgmt_rst_n || prev_mgmt_reset) && reg_rdata == 32'd0))
         fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack stayed low", prev_reg_rdata, reg_rdata));
@@ -639,6 +645,8 @@ module vcq_tb;
     prev_reg_ack    = reg_ack;
     prev_reg_rdata  = reg_rdata;
     prev_mgmt_reset = !mgmt_rst_n;
+    if (!mgmt_rst_n)
+      mgmt_reset_seen = 1'b1;
   end
 
   always @(reg_ack)

@@ -33,10 +33,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The incremental router needs the global routes of every net, which
+# the routed database does not keep. The repair estimates the nets that
+# it changes from placement, and every other net keeps its extracted
+# parasitics. Moves that rebuild a net, rebuffering and buffer removal,
+# build its tree from the global routes and stopped there on a net of
+# the routed database (RSZ-0074), so setup is repaired by sizing, pin
+# swaps and Vt swaps only.
 remove_fillers
+source $::env(FLOW_TCL)/route_layers.tcl
+global_route
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+est::set_parasitics_src placement
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -skip_last_gasp \
+  -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move.
 set unchanged {}
