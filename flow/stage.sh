@@ -83,7 +83,7 @@ case $stage in
     database=5_1_grt.odb
     previous=4_cts.odb
     outputs=('5_1_*' route.guide)
-    inputs=("$tcl"/route_layers.tcl "$tcl"/macro_margin.tcl "$tcl"/route_report.tcl "$tcl"/timing.tcl)
+    inputs=("$tcl"/route_layers.tcl "$tcl"/route_report.tcl "$tcl"/timing.tcl)
     ;;
   route)
     section="Detailed routing"

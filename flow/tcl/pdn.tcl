@@ -24,16 +24,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps. The M5 straps also cross every macro and join its M4 supply
-# pins through the macro grids below.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# pins through the macro grids below. M5 and M6 tap the rails every
+# 2.7 um, since a drop analysis by layer of the r17 placement put most
+# of the cells' drop in the rails and their via stacks.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # Mesh. M8 and M9 carry no signal, so their straps are dense: a pair
-# of 1.6 um straps every 5.4 um covers 59% of each layer. At a 21.6 um
-# pitch (run r15) the drop reached 4.52% on VDD and 5.66% on VSS.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.0
+# of 1.8 um straps every 5.4 um covers 67% of each layer.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 0.8 -pitch 5.4 -offset 0.9
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 0.8 -pitch 5.4 -offset 0.9
 
 # Vias. The default via arrays between M6 and M7, and between M8 and
 # M9, break the cut spacing rules, so their cuts are spread.
@@ -51,4 +52,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros are upright, R0 or MY, with supply pins on M4.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -orient {R0 MY} -halo {0 0 0 0} -default
+
+# Dense M5 straps over each macro take its current out of the M4 pins
+# through many more V4 cuts, which carried much of the drop at the
+# north-row macros.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -9,6 +9,3 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 
 # Capacity held back on each layer for the detailed router
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-
-# Repair after global routing holds the SRAM paths to their margin.
-source $::env(FLOW_TCL)/macro_margin.tcl
