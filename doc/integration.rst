@@ -510,7 +510,7 @@ it.
        for its 25 fF (VCQ design review, DR-10). Gated subtrees cut back to
        one buffer chain on a plain net, sized to the ungated flops' mean
        arrival (run r17). At global route the tree must show at most
-       330 ps and 50 ps of skew, to leave room for routed wires.
+       310 ps and 35 ps of skew, to leave room for routed wires.
      - Clock script on the tree, global-route and routed databases, with
        all 24 macro pins. Run r15 reached 375.1 ps and 112.4 ps of skew at
        SS once routed. Run r17 gave 332.4 ps and 41.6 ps at SS and

@@ -700,15 +700,22 @@ Signals route on M1 to M7. The power grid is built in the layers below.
 Layers  Use
 ======  ==================================================================
 M1, M2  Standard-cell rails
-M5, M6  Straps over the core, which also join the macros' M4 supply pins
+M5, M6  Straps over the core every 2.7 um, which also join the macros' M4
+        supply pins
+M5      Straps every 1.08 um over each macro, joined to M4 and M6
 M7      Straps of 0.544 um every 10.8 um
-M8, M9  Mesh of 1.6 um strap pairs every 5.4 um, which carries the block's
+M8, M9  Mesh of 1.8 um strap pairs every 5.4 um, which carries the block's
         supply pins
 ======  ==================================================================
 
-M8 and M9 carry no signal, so the mesh covers 59% of each layer. With
-pairs every 21.6 um (run r15) the drop reached 4.52% on VDD and 5.66% on
-VSS at 90.7 mW.
+M8 and M9 carry no signal, so the mesh covers 67% of each layer. With M8
+and M9 pairs every 21.6 um (run r15) the drop reached 4.52% on VDD and
+5.66% on VSS at 90.7 mW. With pairs of 1.6 um every 5.4 um and M5 and M6
+every 5.4 um (run r17) it was 2.93% and 3.16%, most of it at the
+north-row macros in M4 to M6 and, for VSS, in the mesh around the sparse
+VSS bumps. A drop analysis by layer of the r17 placement estimated 1.28%
+and 1.74% for the denser straps above with 2.0 um mesh straps. The mesh
+is held at 1.8 um, with the 0.8 um spacing that passed DRC in run r15.
 
 The static drop is computed with the supply fed at the chip's bump sites
 over the block. The bumps are taken on a 50 um pitch, and the VSS bumps are
@@ -768,11 +775,14 @@ of buffers on a plain net, sized to the ungated flops' mean arrival. On the
 placement of run r17 this brought skew at SS from 59.4 ps to 34.7 ps, with
 insertion at 325.4 ps.
 
-Routed wires add delay to the tree. Run r15 gained 37 ps of insertion and
-45 ps of skew from global route to the extracted layout, most of it on
-the clock nets of the link region. After global route the tree must
-therefore show at most 330 ps of insertion and 50 ps of skew at SS, and
-50 ps of skew at FF, which leaves 20 ps and 30 ps for that growth.
+Routed wires add delay to the tree. From global route, whose clock
+figures are estimated on M5 wires, to the extracted layout, run r15
+gained 37 ps of insertion and 45 ps of skew, and run r17, with the link
+region relieved, gained 36 ps and 45 ps. The growth therefore comes from
+the routed clock wires themselves. After global route the tree must show
+at most 310 ps of insertion and 35 ps of skew at SS, and 35 ps of skew at
+FF, which leaves 40 ps and 45 ps for that growth. Run r17 showed 332.4 ps
+and 41.6 ps there and missed both on the extracted layout.
 
 Each macro clock pin is 25 fF, about the load of fifty flop clock pins
 (0.54 fF each). Left to itself, the tree builder puts the macros on a tree
@@ -890,7 +900,7 @@ Port budgets                   Section 2.2                         Sign-off timi
 Crossings                      1.25 ns maximum delay               Sign-off timing
 SRAM paths                     60 ps setup slack                   Own SRAM path script
 Clock                          350 ps insertion, 80 ps skew; at    Clock script on the post-CTS, global-route
-                               global route 330 ps and 50 ps       and routed databases
+                               global route 310 ps and 35 ps       and routed databases
 Die area                       26,275 um2 (203.580 x 129.060 um)   Sign-off goal ``die_area_um2``
 Static IR drop                 2% per rail                         Sign-off ir
 SLVT                           35% of cells                        Own cell script

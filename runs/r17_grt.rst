@@ -86,8 +86,8 @@ on the same database agrees::
    SRAM PASS
 
 The clock check on the global-route database gave the figures below.
-The specification asks at most 330 ps of insertion and 50 ps of skew at
-this stage, to leave room for routed wires.
+The specification then asked at most 330 ps of insertion and 50 ps of
+skew at this stage, to leave room for routed wires.
 
 ==================================  ===========  ===========  =========
 Figure                              SS           FF           r15 (SS)
@@ -97,9 +97,11 @@ Skew, flops                         41.6 ps      35.3 ps      67.6 ps
 Skew, flops and macro pins          41.6 ps      40.2 ps      --
 ==================================  ===========  ===========  =========
 
-Skew meets its global-route target at both corners. Insertion at SS misses
-the 330 ps target by 2.4 ps, and the routed figure decides whether the
-350 ps limit holds.
+Skew met the global-route target of 50 ps that the specification held
+when this run was made, and insertion at SS missed its 330 ps by 2.4 ps.
+Once routed, the tree grew by 36 ps and 45 ps as in r15
+(``runs/r17_route.rst``), so the specification now holds 310 ps and
+35 ps at this stage, which this run misses.
 
 3 Open
 ======

@@ -11,86 +11,91 @@ has been acknowledged. The block is one flat level, `vcq`, in ASAP7 at
 800 MHz, with 64 queues, about 53,000 cells, 18 SRAM macros, 24 scan chains
 and memory BIST.
 
-![Routed vcq, run r15](runs/route.png)
+![Routed vcq, run r17](runs/route.png)
 
-The picture shows the signal metals (M1 to M7) of the routed design of run
-r15, drawn from its GDS. The ten north and eight south macros are where
-M2 and M3 leave gaps, and M7 carries the supply straps.
+The picture shows the signal metals (M2 to M7) of the routed design of run
+r17, drawn from its database, with the ten north and eight south macros
+outlined and named. runs/ also holds the placed layout, the global
+router's usage map and the clock tree of the same run.
 
 ## Status
 
-The block is not signed off. The whole sign-off of the routed layout
-(run r15) ended with `SIGNOFF FAIL`: 22 checks passed, and slack, clocks,
-routing, LVS and IR drop miss, each listed with its figure in
-`signoff/pending`. Power passed when run again with the workload named
-correctly. No ECO has been run yet.
+The block is not signed off. The whole sign-off of the routed layout of
+run r17, after its first ECO round, ended with `SIGNOFF FAIL`. Routing,
+LVS, DRC, power, SRAM margins, hold and every project check but the clock
+check pass. Setup at SS (-11.2 ps), clock skew and insertion, port skew,
+clock and data slew, and the static drop still miss, each listed with its
+figure in `signoff/pending`. The gate-level runs failed on a testbench
+monitor that was then corrected, and the views check failed only because
+the views had not yet been committed; both are described in
+runs/r17_route.rst.
 
 The RTL is frozen (the VCQ block specification, section 9.1). The frozen
 RTL gives 52,832 cells and 12,241.0 um2 after synthesis (6,645.5 um2 of
 cells, the macros at their Liberty area), 7,212.0 um2 of cells after the
 scan swap, a core of 199.260 x 124.740 um at 51.99% and a die of
-203.580 x 129.060 um (run r12). A later RTL change needs a reason from a
-report, a review or a failing test.
+203.580 x 129.060 um (run r12).
 
 ## Targets and results
 
 The table lists each target of the specification against the latest
-measured figure, the run that gave it and the commit of that run's RTL,
-constraints and flow.
+measured figure and the run that gave it. The figures of run r17 come
+from the RTL of commit `0815272` and the constraints, flow, ECO round and
+testbench of commit `65a1aa6`. The commits after it carry the denser power
+grid of run r18, which has been run to global route only.
 
-Figures of runs r12 and r15 come from the RTL and constraints of commit
-`0815272` (the frozen RTL) and the flow of commit `3904ceb`; the
-testbench figures come from the test command at that commit.
-
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Cells | about 50,000 | 52,832 after synthesis | r12 | `0815272` |
-| Outline | 1.6:1, 52% after the scan swap | 199.260 x 124.740 um core, 51.99% | r12 | `0815272` |
-| Throughput | 1.000 command per cycle | 1.000 | `make test`, `+test=workload` | `3904ceb` |
-| Ingress to issue | at most 8 cycles | 8 | `make test`, `+test=latency` | `3904ceb` |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.1% branches | r15 sign-off | `3904ceb` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | r15 sign-off | `3904ceb` |
-| Setup at SS | 0 ps | -60.1 ps, 119 endpoints, at the link clock gates' enables | r15 sign-off | `3904ceb` |
-| Hold at SS and FF | 0 ps, 50 ps at macro inputs | +21.5 ps SS, +3.1 ps FF; macro inputs +11.5 ps beyond their 50 ps at FF | r15 | `3904ceb` |
-| Clock insertion, skew | 350 ps, 80 ps | SS: 375.1 ps, skew 112.4 ps; FF: 257.0 ps, 93.3 ps | r15, check-clock | `3904ceb` |
-| Port skew | 62.5 ps | 73.7 ps at SS, 4 of 875 port registers | r15 sign-off | `3904ceb` |
-| SRAM path setup slack | 60 ps | 3.1 ps at the command-buffer read address | r15, check-sram | `3904ceb` |
-| SLVT share | at most 35% | 17.0% | r15, check-vt | `3904ceb` |
-| Scan chains | 24, within 2% | 24 of 323 to 324 flops (0.31%), shift passes on all | r15, check-scan | `3904ceb` |
-| Memory BIST | passes on 18 macros | passes; each planted macro fault is found | r15, check-bist | `3904ceb` |
-| Detailed routing | no marker | 119 router markers, 72 rule markers in sign-off | r15 | `3904ceb` |
-| DRC, LVS | clean | DRC passes; LVS finds 12 shorts at the routing markers | r15 sign-off | `3904ceb` |
-| Power | reported | 90.7 mW on the workload run | r15 sign-off | `3904ceb` |
-| Static IR drop | 2% per rail | 4.52% VDD, 5.66% VSS | r15 sign-off | `3904ceb` |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cells | about 50,000 | 52,814 after synthesis | r17 sign-off |
+| Die area | at most 26,275 um2 | 26,274 um2 (203.580 x 129.060 um) | r17 sign-off |
+| Outline | 1.6:1, 52% after the scan swap | core 199.260 x 124.740 um, 52.07% | r17, check-floorplan |
+| Throughput | 1.000 command per cycle | 1.000 | r17 sign-off, `+test=workload` |
+| Ingress to issue | at most 8 cycles | 8 | r17 sign-off, `+test=latency` |
+| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | r17 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | r17 sign-off |
+| Setup at SS | 0 ps | -11.2 ps, 12 of 16,916 endpoints, at `u_intake.skid_cmd` | r17 sign-off |
+| Hold at SS and FF | 5 ps on extracted wires, 50 ps at macro inputs | +25.3 ps SS, +7.8 ps FF | r17 sign-off |
+| Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 368.4 ps, 86.2 ps; FF 250.5 ps, 83.0 ps with the macro pins | r17, check-clock |
+| Port skew | 62.5 ps | 65.4 ps at SS, 3 of 875 port registers | r17 sign-off |
+| Clock slew | 60 ps at TT | 66.9 ps on 14 pins | r17 sign-off |
+| Data slew | Liberty's 320 ps | 94 pins over, worst 499 ps at FF | r17 sign-off |
+| SRAM path setup slack | 60 ps | 95.1 ps | r17, check-sram |
+| SLVT share | at most 35% | 16.6% | r17, check-vt |
+| Scan chains | 24, within 2% | 24 of 323 to 324 flops (0.31%), shift passes on all | r17, check-scan |
+| Memory BIST | passes on 18 macros | passes on the routed netlist; each planted fault found | r17, check-bist |
+| Detailed routing | no marker | 0 markers | r17 |
+| DRC, LVS | clean | pass | r17 sign-off |
+| Power | reported | 90.6 mW on the workload run | r17 sign-off |
+| Static IR drop | 2% per rail | 2.93% VDD, 3.16% VSS | r17 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the Murphi models of the sync
 ordering rule, the RTL (frozen), the testbench with coverage and mutants
-in CI, the constraints of the four modes, the floorplan, power grid, scan
-swap and stitching, clock tree, global and detailed routing to a GDS, and
-a whole sign-off run with the project's checks on it (run r15).
+in CI (no surviving mutant), the constraints of the four modes, the
+floorplan, scan swap and stitching, detailed routing to no marker with a
+clean LVS trace, the SRAM margins, hold with its 5 ps margin, the
+hand-off views with their checks (views/, built by `make views`), the
+integration notes, and a whole sign-off run with the project's checks on
+it (run r17).
 
 Open, with their figures in `signoff/pending`:
 
-- Setup at SS misses by 60.1 ps at the enables of the command buffer's
-  128 link clock gates. Each gate is clocked about 140 ps ahead of the
-  flops that drive its enable, because its own three-buffer subtree sits
-  below it (run r15).
-- Detailed routing stops after iteration 8 with 119 markers, all among
-  the link registers and their gated clock subtrees, which also give the
-  12 LVS shorts. A trial with one buffer under each gate relieved that
-  region and met setup at global route, but raised skew to 76.7 ps (run
-  r16). It is the next change to the flow.
-- Clock insertion and skew on extracted wires (375.1 ps and 112.4 ps at
-  SS) and core_clk port skew (73.7 ps) exceed their limits.
-- The SRAM setup margin at the command buffer's read address is 3.1 ps
-  against 60 ps.
-- Static IR drop is 4.52% on VDD and 5.66% on VSS at the north-row macros,
-  against 2%.
-- Three mutants survive (listed in the verification summary). The two
-  scan mutants need the specification to give each macro's write data,
-  address and enables outside a write, and no run holds `test_mode` high.
+- Setup at SS misses by 11.2 ps at 12 endpoints of the intake's skid
+  register. The ECO round can only resize cells, since rebuffering stops
+  on the routed database (RSZ-0074).
+- Clock insertion (368.4 ps) and skew (86.2 ps) at SS on extracted wires,
+  and port skew (65.4 ps). Routed wires add about 36 ps and 45 ps to the
+  global route's estimate, and the latest flops all hang on one register
+  leaf of the arbiter and command buffer.
+- Clock slew at TT on 14 flops behind clock-gate chains, and data slew on
+  94 pins, which the ECO round does not repair yet.
+- Static drop of 2.93% and 3.16%. The denser grid of run r18 (M5 and M6
+  every 2.7 um, M5 straps over the macros, M8 and M9 straps of 1.8 um)
+  gave 1.28% and 1.74% in the project's own estimate (runs/r17_ir.rst),
+  and it has been built to global route only.
+- The gate-level runs of the sign-off were run again after the monitor
+  fix; their result is in runs/r17_route.rst.
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
@@ -112,9 +117,11 @@ signed off.
 | `make ci-flow` | The flow through global placement and its checks, as CI runs it |
 | `make early` | Early sign-off of constraints and taps on the placed database |
 | `make route`, `make final` | Clock tree, global and detailed routing, filler cells and GDS |
-| `make signoff` | Every stage, the whole sign-off and the project's own checks |
+| `make signoff` | Every stage, the ECO round, the views, the whole sign-off and the project's own checks |
 | `make checks` | The project's own checks (clock, SRAM slack, Vt, X, BIST, scan, scan pins) |
-| `make route-picture` | The picture above, from the final GDS |
+| `make pictures` | The placed, routed, usage and clock-tree pictures in runs/ |
+| `make eco` | The ECO round on the routed database, in a flow variant of its own |
+| `make views`, `make check-views` | The hand-off views and their checks |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` holds every result and is never committed. Each flow stage is
