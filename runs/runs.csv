@@ -17,3 +17,4 @@ r15_route,detailed route and sign-off,-60.1,-2968.5,2.5,0,119 router markers,137
 r16_cts,clock tree and global route (trial),0.1,0.0,7.4,0,-,-
 r17_grt,global route,-8.9,-9.6,14.6,0,-,13661
 r17_route,detailed route ECO and sign-off,-11.2,-44.0,7.8,0,0 router markers,-
+r18_grt,global route (denser grid),0.0,0.0,14.6,0,-,13692
