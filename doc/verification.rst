@@ -28,9 +28,11 @@ issued, dropped or rejected. After each core reset it checks that
 after release, or edge 3 in test mode). On the register port it checks
 that ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises or
 to zero in a management reset, and that a write is acknowledged with zero
-read data. The runs are listed below with what each adds. They are built
-once by Verilator. In the bench check of ``signoff run signoff/vcq.toml
---only lock,design,bench`` the eleven runs of the design's bench took 47 s
+read data. The read-data check starts at the first management reset,
+since a netlist powers up with random flop values (the gate-level runs of
+r17 failed at 8 ns before this was corrected). The runs are listed below with what each adds. They are built
+once by Verilator. In the bench check of the sign-off of run r17 the
+twelve runs of the design's bench took 52 s
 together on a machine shared with the layout flow. Before the register
 port checks were added, the same runs took 43 s in a mutant check on that
 machine. The bench check warns above 40 s.

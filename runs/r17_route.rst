@@ -107,7 +107,15 @@ The gate-level runs failed at 8 ns in every run: a read-data monitor
 added in this session compared the register port's read data with its
 value before the first management reset, which a netlist with random
 power-up values does not hold. The monitor now starts at the first
-management reset; the result of the rerun is in section 5.
+management reset. ``signoff run --only bench,gatesim`` then passed all 24
+gate-level runs, on the synthesized and on the routed netlist::
+
+   PASS  bench        16 of 16 items passed, 241 s
+   PASS  gatesim      24 of 24 items passed, 450 s
+
+The views were then committed, and ``signoff run --only rebuilt`` passed
+(4 of 4), as did the views' own checks (``make check-views``: boundary
+arcs at SS, TT and FF, pins, and the test top with two copies).
 
 4 Project checks
 ================

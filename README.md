@@ -26,9 +26,9 @@ LVS, DRC, power, SRAM margins, hold and every project check but the clock
 check pass. Setup at SS (-11.2 ps), clock skew and insertion, port skew,
 clock and data slew, and the static drop still miss, each listed with its
 figure in `signoff/pending`. The gate-level runs failed on a testbench
-monitor that was then corrected, and the views check failed only because
-the views had not yet been committed; both are described in
-runs/r17_route.rst.
+monitor, which was corrected, after which all 24 passed; the views check
+failed only because the views had not yet been committed, and passed once
+they were (runs/r17_route.rst).
 
 The RTL is frozen (the VCQ block specification, section 9.1). The frozen
 RTL gives 52,832 cells and 12,241.0 um2 after synthesis (6,645.5 um2 of
@@ -94,8 +94,6 @@ Open, with their figures in `signoff/pending`:
   every 2.7 um, M5 straps over the macros, M8 and M9 straps of 1.8 um)
   gave 1.28% and 1.74% in the project's own estimate (runs/r17_ir.rst),
   and it has been built to global route only.
-- The gate-level runs of the sign-off were run again after the monitor
-  fix; their result is in runs/r17_route.rst.
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
