@@ -74,7 +74,7 @@ case $stage in
     database=4_cts.odb
     previous=3_place.odb
     outputs=('4_*')
-    inputs=("$tcl"/setup.tcl "$tcl"/clock.tcl "$tcl"/clock_gates.tcl "$tcl"/clock_macros.tcl "$tcl"/clock_repair.tcl
+    inputs=("$tcl"/setup.tcl "$tcl"/clock.tcl "$tcl"/clock_leaves.tcl "$tcl"/clock_gates.tcl "$tcl"/clock_macros.tcl "$tcl"/clock_repair.tcl
             "$tcl"/timing.tcl "$FLOW_SDC" "$PROJECT"/constraints/common/*.tcl)
     ;;
   grt)

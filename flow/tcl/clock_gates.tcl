@@ -39,8 +39,10 @@ set ::first_masters [masters_of $first_sizes $flavour]
 set early_limit 5.0
 
 # Sign-off allows 60 ps of clock slew at the typical corner. The sizes
-# are judged at the slow corner on bare wires, so the bar there is
-# lower.
+# are judged at the slow corner, on bare wires plus the slew that the
+# wires added at the last estimate, so the bar there is lower. Judged
+# on bare wires alone, the estimate came to 72.8 ps at the slow corner
+# (r18) and sign-off to 66.9 ps at the typical one (r17).
 set ::slew_limit 55.0
 
 # ------------------------------------------------------------------
@@ -127,7 +129,8 @@ foreach inst [$block getInsts] {
     sinks  $sinks \
     stock  [mean_arrival $sinks] \
     series {} \
-    wire   0.0]
+    wire   0.0 \
+    wire_slew 0.0]
 }
 if { [dict size $::gates] == 0 } {
   utl::error FLW 943 "No gated clock subtree found"
@@ -228,7 +231,7 @@ proc choose { gate_name } {
       $buffer swapMaster $master
     }
     set miss [expr { [mean_arrival $sinks] - $target }]
-    set slew [expr { max([sink_slew $sinks], $::slew_limit) }]
+    set slew [expr { max([sink_slew $sinks] + [dict get $gate wire_slew], $::slew_limit) }]
     if { $best == "" || $slew < $best_slew || ($slew == $best_slew && abs($miss) < abs($best_miss)) } {
       set best $masters
       set best_miss $miss
@@ -241,10 +244,12 @@ proc choose { gate_name } {
   return $best_miss
 }
 
-proc measure_wires { bare } {
+proc measure_wires { bare bare_slew } {
   dict for { name gate } $::gates {
     set actual [mean_arrival [dict get $gate sinks]]
     dict set ::gates $name wire [expr { $actual - [dict get $bare $name] }]
+    set slew [sink_slew [dict get $gate sinks]]
+    dict set ::gates $name wire_slew [expr { max(0.0, $slew - [dict get $bare_slew $name]) }]
   }
 }
 
@@ -271,6 +276,7 @@ proc add_series { gate_name index } {
 # First round: a gate whose best chain is still early gets one more
 # buffer, up to two.
 set bare [dict create]
+set bare_slew [dict create]
 set added 0
 dict for { name gate } $::gates {
   set miss [choose $name]
@@ -279,22 +285,25 @@ dict for { name gate } $::gates {
     set miss [choose $name]
   }
   dict set bare $name [mean_arrival [dict get $::gates $name sinks]]
+  dict set bare_slew $name [sink_slew [dict get $::gates $name sinks]]
 }
 puts "clock  $added buffers put in series under the gates"
 global_connect
 detailed_placement
 estimate_parasitics -placement
-measure_wires $bare
+measure_wires $bare $bare_slew
 
 foreach round {2 3} {
   set bare [dict create]
+  set bare_slew [dict create]
   dict for { name gate } $::gates {
     choose $name
     dict set bare $name [mean_arrival [dict get $::gates $name sinks]]
+    dict set bare_slew $name [sink_slew [dict get $::gates $name sinks]]
   }
   detailed_placement
   estimate_parasitics -placement
-  measure_wires $bare
+  measure_wires $bare $bare_slew
 }
 
 # ------------------------------------------------------------------

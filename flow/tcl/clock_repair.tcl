@@ -1,7 +1,8 @@
 # ==================================================================
-# clock_repair.tcl    Gated subtrees, macro leaves and repair after the tree
+# clock_repair.tcl    Leaves, gated subtrees, macro leaves and repair after the tree
 # ==================================================================
 
+source $::env(FLOW_TCL)/clock_leaves.tcl
 source $::env(FLOW_TCL)/clock_gates.tcl
 source $::env(FLOW_TCL)/clock_macros.tcl
 
