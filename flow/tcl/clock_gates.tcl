@@ -130,7 +130,8 @@ foreach inst [$block getInsts] {
     stock  [mean_arrival $sinks] \
     series {} \
     wire   0.0 \
-    wire_slew 0.0]
+    wire_slew 0.0 \
+    twins  {}]
 }
 if { [dict size $::gates] == 0 } {
   utl::error FLW 943 "No gated clock subtree found"
@@ -230,6 +231,9 @@ proc choose { gate_name } {
     foreach buffer $chain master $masters {
       $buffer swapMaster $master
     }
+    foreach twin [dict get $gate twins] {
+      $twin swapMaster [lindex $masters end]
+    }
     set miss [expr { [mean_arrival $sinks] - $target }]
     set slew [expr { max([sink_slew $sinks] + [dict get $gate wire_slew], $::slew_limit) }]
     if { $best == "" || $slew < $best_slew || ($slew == $best_slew && abs($miss) < abs($best_miss)) } {
@@ -240,6 +244,9 @@ proc choose { gate_name } {
   }
   foreach buffer $chain master $best {
     $buffer swapMaster $master
+  }
+  foreach twin [dict get $gate twins] {
+    $twin swapMaster [lindex $best end]
   }
   return $best_miss
 }
@@ -307,6 +314,104 @@ foreach round {2 3} {
 }
 
 # ------------------------------------------------------------------
+# Spread gates
+# ------------------------------------------------------------------
+
+# Some gates clock flops spread over 40 x 40 um (the queue index
+# registers of the queue state), where even the largest last buffer
+# leaves the slew over the bar (72.8 ps at the slow corner in r18).
+# Their flops are split in two halves along the wider side, and the
+# last buffer of the chain gets a twin of the same size: each drives
+# one half from that half's centre. Both are then sized again.
+proc centre_of_sinks { sinks } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+  }
+  return [list [expr { round($x / [llength $sinks]) }] [expr { round($y / [llength $sinks]) }]]
+}
+
+proc split_last { gate_name index } {
+  set gate [dict get $::gates $gate_name]
+  set chain [list [dict get $gate root] {*}[dict get $gate series]]
+  set last [lindex $chain end]
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach iterm [dict get $gate sinks] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set placed [lsort -integer -index $axis $placed]
+  set half [expr { [llength $placed] / 2 }]
+  set first {}
+  foreach entry [lrange $placed 0 [expr { $half - 1 }]] {
+    lappend first [lindex $entry 0]
+  }
+  set second {}
+  foreach entry [lrange $placed $half end] {
+    lappend second [lindex $entry 0]
+  }
+
+  set twin [odb::dbInst_create [ord::get_db_block] [$last getMaster] "clkbuf_gate_twin_$index"]
+  set net [odb::dbNet_create [ord::get_db_block] "clknet_gate_twin_$index"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$last findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  foreach iterm $second {
+    vcq::move_input $iterm $net
+  }
+  $twin setLocation {*}[centre_of_sinks $second]
+  $twin setPlacementStatus PLACED
+  $twin setSourceType TIMING
+  $last setLocation {*}[centre_of_sinks $first]
+  dict set ::gates $gate_name twins [list $twin]
+}
+
+set spread {}
+dict for { name gate } $::gates {
+  if { [sink_slew [dict get $gate sinks]] > $::slew_limit && [llength [dict get $gate sinks]] >= 4 } {
+    lappend spread $name
+  }
+}
+set split 0
+foreach name $spread {
+  split_last $name [incr split]
+}
+puts "clock  $split gates over the slew bar split in two halves"
+if { $split > 0 } {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name $spread {
+    dict set ::gates $name wire 0.0
+    dict set ::gates $name wire_slew 0.0
+  }
+  foreach round {1 2 3} {
+    set bare [dict create]
+    set bare_slew [dict create]
+    dict for { name gate } $::gates {
+      if { $name in $spread } {
+        choose $name
+      }
+      dict set bare $name [mean_arrival [dict get $::gates $name sinks]]
+      dict set bare_slew $name [sink_slew [dict get $::gates $name sinks]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    measure_wires $bare $bare_slew
+  }
+}
+
+# ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
 
@@ -328,6 +433,9 @@ dict for { name gate } $::gates {
   set series_names {}
   foreach buffer [dict get $gate series] {
     lappend series_names [regsub {_ASAP7_75t_.*} [[$buffer getMaster] getName] {}]
+  }
+  if { [llength [dict get $gate twins]] > 0 } {
+    lappend series_names twin
   }
   set second_name [expr { [llength $series_names] == 0 ? "-" : [join $series_names ,] }]
   puts $report [format "%-44s %-22s %-22s %5d %8.1f %8.1f %8.1f %8.1f" $name \

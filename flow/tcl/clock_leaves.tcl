@@ -1,5 +1,5 @@
 # ==================================================================
-# clock_leaves.tcl    Register branches moved to nearer drivers
+# clock_leaves.tcl    Register leaves moved to nearer drivers, long leaf nets split
 # ==================================================================
 
 # The tree builder's H-tree hangs some register leaf buffers on a
@@ -16,9 +16,12 @@
 # round on fresh wire estimates, and a round that raises the latest
 # arrival or widens the spread of the ungated flops is taken back.
 #
-# No cell is added, removed or moved: only the input pins of tree
+# The moves add, remove and move no cell: only the input pins of tree
 # buffers change nets. The gated subtrees are sized afterwards by
-# clock_gates.tcl, to the mean that results here.
+# clock_gates.tcl, to the mean that results here. Once the gates and
+# the macro leaves hang on the tree, split_heavy (below) splits each
+# leaf driver whose net still reaches its farthest load more than
+# 10 ps away.
 
 source $::env(FLOW_TCL)/setup.tcl
 
@@ -33,6 +36,9 @@ namespace eval leaves {
   # New loads a driver may take in one round
   variable capacity 2
   variable rounds 3
+  # Wire delay from a leaf driver to its farthest leaf, in ps on
+  # estimated wires, above which the driver is split in two
+  variable heavy 10.0
 }
 
 set block [ord::get_db_block]
@@ -338,3 +344,121 @@ for { set round 1 } { $round <= $leaves::rounds } { incr round } {
   puts $report $line
 }
 close $report
+set ::leaves::leaf_insts $leaf_insts
+set ::leaves::leaf_names $leaf_names
+
+# ------------------------------------------------------------------
+# Long leaf-driver nets
+# ------------------------------------------------------------------
+
+# From estimated to routed wires, the nets from a leaf driver to its
+# leaves kept their delay up to about 10 ps (r18: 9.6 ps became 13.0),
+# but the two longest grew far beyond it: 15.4 ps became 38.1 ps and
+# 22.5 ps became 79.8 ps, on nets of 14 leaves spread over 50 um. A
+# driver whose farthest leaf lies more than 10 ps away is therefore
+# split: its leaves are halved along the wider side, and a twin of
+# the driver, on the same input, drives the second half from its
+# centre while the driver moves to the centre of the first.
+proc leaves::centre_of_insts { insts } {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+  }
+  return [list [expr { round($x / [llength $insts]) }] [expr { round($y / [llength $insts]) }]]
+}
+
+proc leaves::wire_of { parent } {
+  set out [pin_arrival $parent Y]
+  set worst 0.0
+  foreach child [children $parent] {
+    set worst [expr { max($worst, [pin_arrival $child A] - $out) }]
+  }
+  return $worst
+}
+
+# Called by clock_repair.tcl once the gates and the macro leaves hang
+# on the tree, since the macro leaf buffers lengthen the nets of the
+# leaf drivers that they join (run r19: two of them, 39 and 53 um out,
+# made one branch 22 ps later).
+proc leaves::split_heavy { report_path } {
+  set block [ord::get_db_block]
+  set leaf_insts $::leaves::leaf_insts
+  set leaf_names $::leaves::leaf_names
+  set report [open $report_path a]
+  estimate_parasitics -placement
+  set parents {}
+  foreach leaf $leaf_insts {
+    set parent [leaves::parent $leaf]
+    if { $parent != "NULL" && [lsearch -exact $parents $parent] < 0 } {
+      lappend parents $parent
+    }
+  }
+  set heavy {}
+  foreach parent $parents {
+    set wire [leaves::wire_of $parent]
+    if { $wire > $::leaves::heavy && [llength [leaves::children $parent]] >= 2 } {
+      lappend heavy [list $parent $wire]
+    }
+  }
+  set index 0
+  set split {}
+  foreach entry $heavy {
+    lassign $entry parent wire
+    set placed {}
+    set xs {}
+    set ys {}
+    foreach child [leaves::children $parent] {
+      lassign [$child getLocation] x y
+      lappend placed [list $child $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set placed [lsort -integer -index $axis $placed]
+    set half [expr { [llength $placed] / 2 }]
+    set first {}
+    set second {}
+    foreach item [lrange $placed 0 [expr { $half - 1 }]] {
+      lappend first [lindex $item 0]
+    }
+    foreach item [lrange $placed $half end] {
+      lappend second [lindex $item 0]
+    }
+    incr index
+    set twin [odb::dbInst_create $block [$parent getMaster] "clkbuf_leaf_twin_$index"]
+    set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$parent findITerm A] getNet]
+    [$twin findITerm Y] connect $net
+    foreach child $second {
+      vcq::move_input [$child findITerm A] $net
+    }
+    $twin setLocation {*}[leaves::centre_of_insts $second]
+    $twin setPlacementStatus PLACED
+    $twin setSourceType TIMING
+    $parent setLocation {*}[leaves::centre_of_insts $first]
+    lappend split [list $parent $twin $wire]
+  }
+  if { $index > 0 } {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    foreach entry $split {
+      lassign $entry parent twin wire
+      set line [format "clock  %-34s %5.1f ps to its farthest leaf, split: %5.1f ps and %5.1f ps (%s)" \
+        [$parent getName] $wire [leaves::wire_of $parent] [leaves::wire_of $twin] [$twin getName]]
+      puts $line
+      puts $report $line
+    }
+    lassign [leaves::spread [lindex [leaves::flop_arrivals $leaf_names] 1]] low average high
+    set line [format "clock  after %d splits: min %.1f, mean %.1f, max %.1f ps, spread %.1f ps" \
+      $index $low $average $high [expr { $high - $low }]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}

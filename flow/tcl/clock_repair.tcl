@@ -5,6 +5,7 @@
 source $::env(FLOW_TCL)/clock_leaves.tcl
 source $::env(FLOW_TCL)/clock_gates.tcl
 source $::env(FLOW_TCL)/clock_macros.tcl
+leaves::split_heavy $::env(REPORTS_DIR)/4_clock_leaves.rpt
 
 # Port budgets count from the mean clock arrival, which the SDC finds
 # only with the tree built, so the SDC is read again before repair.
