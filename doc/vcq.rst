@@ -691,6 +691,12 @@ the north-east corner. The register port and the two memory-test
 controllers lie at the south centre, where the south pins leave a gap in the
 macro row. Each collar sits in the channel at its macro's pins.
 
+The repair after global route splits every net of more than 32 loads and
+keeps a fifth of the 320 ps slew limit in hand. In run r17 all 94 data
+pins over the slew limit on extracted wires lay on four nets of 47 to 127
+loads, each driven by a single placement buffer whose slew had passed on
+estimated wires.
+
 8.4 Power grid and IR drop
 ==========================
 
@@ -756,9 +762,14 @@ tree builder
 Tree buffers             BUFx12 in SLVT, one size for the whole register tree
 Clock gates              ICG, each a sink of the register tree at the level that the tree
                          builder gives it
+Register leaves          A leaf buffer whose flops arrive late moves to a nearer leaf driver;
+                         a leaf driver whose net reaches a load more than 10 ps away (on
+                         estimated wires) is split in two, each half driven from its centre
 Below each clock gate    One chain of one to three buffers (BUFx2 to BUFx12, SLVT) on a plain
                          net to all of the gate's flops, sized so that the flops arrive at
-                         the mean of the ungated flops within a slew of 55 ps at SS
+                         the mean of the ungated flops within a slew of 55 ps at SS, wire
+                         included; a gate whose flops stay over that slew gets a twin of
+                         its last buffer, each driving half of the flops
 Macro clock pins         One leaf buffer beside each pin (BUFx2 to BUFx12f, SLVT), on a
                          register branch, sized to the flops' mean arrival
 ``mgmt_clk``             Small tree of its own in the south
@@ -775,14 +786,22 @@ of buffers on a plain net, sized to the ungated flops' mean arrival. On the
 placement of run r17 this brought skew at SS from 59.4 ps to 34.7 ps, with
 insertion at 325.4 ps.
 
-Routed wires add delay to the tree. From global route, whose clock
-figures are estimated on M5 wires, to the extracted layout, run r15
-gained 37 ps of insertion and 45 ps of skew, and run r17, with the link
-region relieved, gained 36 ps and 45 ps. The growth therefore comes from
-the routed clock wires themselves. After global route the tree must show
-at most 310 ps of insertion and 35 ps of skew at SS, and 35 ps of skew at
-FF, which leaves 40 ps and 45 ps for that growth. Run r17 showed 332.4 ps
-and 41.6 ps there and missed both on the extracted layout.
+Routed wires add delay to the tree, but not evenly. From global route,
+whose clock figures are estimated on M5 wires, to the extracted layout,
+runs r15 and r17 gained 36 to 37 ps of insertion and 45 ps of skew. Run
+r18 showed where: per flop the arrival moved by -5 to +2 ps, except
+behind two leaf drivers whose nets reached their farthest leaf 15.4 ps
+and 22.5 ps away on estimated wires. Those nets grew to 38.1 ps and
+79.8 ps and set insertion at 400.1 ps, while nets of up to 10 ps grew
+by at most 3.4 ps. The tree is therefore held to at most 10 ps from each
+leaf driver to its farthest load on estimated wires (the register-leaf
+row of the table above). With that held, the estimate after global route
+stands for the extracted tree within a few ps at most flops, and the
+global-route figures must meet the limits themselves: at most 340 ps of
+insertion and 60 ps of skew at SS, which leaves 10 ps and 20 ps for the
+residual growth. Run r19, with the long nets shortened but one left,
+showed 332.9 ps and 39.6 ps at global route and 345.4 ps and 69.2 ps on
+the extracted layout.
 
 Each macro clock pin is 25 fF, about the load of fifty flop clock pins
 (0.54 fF each). Left to itself, the tree builder puts the macros on a tree
@@ -900,7 +919,7 @@ Port budgets                   Section 2.2                         Sign-off timi
 Crossings                      1.25 ns maximum delay               Sign-off timing
 SRAM paths                     60 ps setup slack                   Own SRAM path script
 Clock                          350 ps insertion, 80 ps skew; at    Clock script on the post-CTS, global-route
-                               global route 310 ps and 35 ps       and routed databases
+                               global route 340 ps and 60 ps       and routed databases
 Die area                       26,275 um2 (203.580 x 129.060 um)   Sign-off goal ``die_area_um2``
 Static IR drop                 2% per rail                         Sign-off ir
 SLVT                           35% of cells                        Own cell script

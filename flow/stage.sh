@@ -108,7 +108,7 @@ case $stage in
     previous=6_final.odb
     outputs=('6_1_fill*' log:6_report.log log:eco.log '6_final.odb' '6_final.def' '6_final.v'
              '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
-    inputs=("$tcl"/eco.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
+    inputs=("$tcl"/eco.tcl "$tcl"/eco_slew.tcl "$tcl"/eco_clock.tcl "$tcl"/setup.tcl "$tcl"/route_layers.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
     base=${PREVIOUS_RESULTS:?}
     target="run RUN_SCRIPT=$tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DB=$base/6_final.odb \
             ECO_SDC=$base/6_final.sdc ECO_SPEF=$base/6_final.spef ECO_OUT=$RESULTS/6_1_fill.odb \

@@ -127,3 +127,16 @@ check-scripts-fail: $(CHECKS_MODELS)/cells.v
 	$(CHECKS_EXPECT) 'SCANPORTS FAIL chain 3: scan_in also reaches' \
 	  env CHECK_DB=$(CHECKS_FAIL)/scan_port.odb CHECK_LIB=$(CHECKS_SEQ_LIB) \
 	  $(CHECKS_BIN)/openroad_check.sh SCANPORTS $(CHECKS_FAIL)/scan_port_check.log $(CHECKS_BIN)/scan_ports.tcl
+
+# ------------------------------------------------------------------
+# Test record
+# ------------------------------------------------------------------
+
+# Excerpt of the gate-level memory test and scan shift that `make
+# signoff` ran on the final netlist, written to runs/RUN_tests.rst.
+# RUN names the run and COMMIT the flow commit that made the netlist.
+.PHONY: records
+records:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "records: give RUN=... and COMMIT=..."; exit 1; }
+	python3 scripts/test_records.py --checks $(CHECKS_WORK) --name 6_final \
+	  --run $(RUN) --commit $(COMMIT) --out runs/$(RUN)_tests.rst

@@ -19,6 +19,7 @@ foreach scene {slow fast} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+source $::env(FLOW_TCL)/setup.tcl
 source $::env(FLOW_TCL)/timing.tcl
 vcq::timing_summary eco-in $::env(REPORTS_DIR)/eco_before.rpt
 
@@ -40,6 +41,8 @@ foreach inst [$block getInsts] {
 # build its tree from the global routes and stopped there on a net of
 # the routed database (RSZ-0074), so setup is repaired by sizing, pin
 # swaps and Vt swaps only.
+source $::env(FLOW_TCL)/eco_slew.tcl
+source $::env(FLOW_TCL)/eco_clock.tcl
 remove_fillers
 source $::env(FLOW_TCL)/route_layers.tcl
 global_route
@@ -49,12 +52,12 @@ repair_timing -setup -sequence "sizeup,swap,vt_swap" -skip_last_gasp \
   -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
-# Only new and resized cells move.
+# Only new, resized and moved cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] &&
-       [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+       [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }
@@ -80,6 +83,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets that the router of the routed database left a marker on are
+# routed again as well (r20: one M2 spacing marker beside a macro, on
+# the same net through the router's last 50 iterations).
+set drc_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
+if { ![file isfile $drc_report] } {
+  utl::error FLW 961 "The router's marker report $drc_report is missing"
+}
+set marked 0
+set handle [open $drc_report]
+foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+  if { [string match net:* $name] } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] } {
+    dict set touched $name $net
+    incr marked
+  }
+}
+close $handle
+puts "eco  $marked nets with router markers routed again"
 dict for {name net} $touched {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,121 @@
+# ==================================================================
+# eco_clock.tcl    Clock slew of gated flops repaired on extracted wires
+# ==================================================================
+
+# Sourced by eco.tcl before the timing repair, while every net still
+# carries its extracted parasitics. The queue-state gates clock 13 to 17
+# flops spread over up to 40 x 40 um. On estimated wires their slew
+# passed, but extracted it reached 85.9 ps at TT against the limit of
+# 60 ps (run r19, 44 flops), as the long leaf nets of the register tree
+# did (runs/r18_route.rst). Each clock buffer that drives flops with a
+# slew over the bar at the slow corner, whose slew is above the typical
+# one, gets a twin of its size on the same input: the flops are halved
+# along the wider side, and each half is driven from its centre. Both
+# buffers are new or moved, so eco.tcl routes their nets again.
+
+namespace eval eco_clock {
+  # Bar in ps at the slow corner, for the limit of 60 ps at TT
+  variable bar 55.0
+}
+
+proc eco_clock::is_flop_clock { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { [[$iterm getMTerm] getName] == "CLK" && ![string match ICG* [$master getName]]
+                 && ![$master isBlock] }]
+}
+
+proc eco_clock::slew_of { iterms } {
+  set slew 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if { $value != "" && [string is double $value] && $value < 1e20 } {
+        set slew [expr { max($slew, $value) }]
+      }
+    }
+  }
+  return $slew
+}
+
+proc eco_clock::centre_of { insts } {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+  }
+  return [list [expr { round($x / [llength $insts]) }] [expr { round($y / [llength $insts]) }]]
+}
+
+# Clock buffers that drive flops
+set eco_clock::drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match BUF* $master] || ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" || [vcq::clock_port $net] != "core_clk" } {
+    continue
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [eco_clock::is_flop_clock $iterm] } {
+      lappend flops $iterm
+    }
+  }
+  if { [llength $flops] >= 4 } {
+    lappend eco_clock::drivers [list $inst $flops]
+  }
+}
+
+set eco_clock::split 0
+foreach entry $eco_clock::drivers {
+  lassign $entry driver flops
+  set slew [eco_clock::slew_of $flops]
+  if { $slew <= $eco_clock::bar } {
+    continue
+  }
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set placed [lsort -integer -index $axis $placed]
+  set half [expr { [llength $placed] / 2 }]
+  set first {}
+  set second {}
+  foreach item [lrange $placed 0 [expr { $half - 1 }]] {
+    lappend first [[lindex $item 0] getInst]
+  }
+  foreach item [lrange $placed $half end] {
+    lappend second [lindex $item 0]
+  }
+  incr eco_clock::split
+  set block [ord::get_db_block]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_twin_$eco_clock::split"]
+  set net [odb::dbNet_create $block "clknet_eco_twin_$eco_clock::split"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  set second_insts {}
+  foreach iterm $second {
+    vcq::move_input $iterm $net
+    lappend second_insts [$iterm getInst]
+  }
+  $twin setLocation {*}[eco_clock::centre_of $second_insts]
+  $twin setPlacementStatus PLACED
+  $twin setSourceType TIMING
+  $driver setLocation {*}[eco_clock::centre_of $first]
+  puts [format "eco  clock: %-40s %2d flops at %.1f ps, split with %s" \
+    [$driver getName] [llength $flops] $slew [$twin getName]]
+}
+puts "eco  clock: $eco_clock::split clock drivers split"
