@@ -119,3 +119,65 @@ foreach entry $eco_clock::drivers {
     [$driver getName] [llength $flops] $slew [$twin getName]]
 }
 puts "eco  clock: $eco_clock::split clock drivers split"
+
+# ------------------------------------------------------------------
+# Leaf drivers on long routed nets
+# ------------------------------------------------------------------
+
+# A leaf driver whose routed net reaches a leaf buffer more than 20 ps
+# away at the slow corner is given the largest buffer of its threshold
+# voltage. In r20 the net of clkbuf_5_18__f reached its six leaves 7.7
+# ps away on estimated wires and 36.4 ps away on extracted ones, over
+# hops of 18 to 39 um, and its 52 flops set insertion at 353.5 ps. The
+# stronger driver sharpens the slew at the leaves, whose own delay had
+# grown from 28 to 38 ps.
+namespace eval eco_clock {
+  variable long_wire 20.0
+}
+
+proc eco_clock::pin_arrival { inst pin } {
+  set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if { $value == "" || ![string is double $value] || $value > 1e20 } {
+    utl::error FLW 962 "No clock arrival at [$inst getName]/$pin"
+  }
+  return $value
+}
+
+set eco_clock::upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set children {}
+  foreach iterm [$net getITerms] {
+    set child [$iterm getInst]
+    if { ![$iterm isOutputSignal] && [string match clkbuf* [$child getName]] &&
+         [string match BUF* [[$child getMaster] getName]] } {
+      lappend children $child
+    }
+  }
+  if { [llength $children] == 0 } {
+    continue
+  }
+  set out [eco_clock::pin_arrival $inst Y]
+  set wire 0.0
+  foreach child $children {
+    set wire [expr { max($wire, [eco_clock::pin_arrival $child A] - $out) }]
+  }
+  if { $wire <= $eco_clock::long_wire } {
+    continue
+  }
+  set largest [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?} [[$inst getMaster] getName] BUFx24]]
+  if { $largest == "NULL" || $largest == [$inst getMaster] } {
+    continue
+  }
+  puts [format "eco  clock: %-40s %2d leaves, %.1f ps of wire, %s to %s" [$inst getName] \
+    [llength $children] $wire [[$inst getMaster] getName] [$largest getName]]
+  $inst swapMaster $largest
+  incr eco_clock::upsized
+}
+puts "eco  clock: $eco_clock::upsized leaf drivers on long nets upsized"
