@@ -70,12 +70,14 @@ foreach inst $unchanged {
 # The router keeps old wires, so the nets of every changed cell are
 # stripped and routed again.
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] &&
        [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     continue
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -83,6 +85,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Old wires of untouched cells beside a changed one can leave a pin
+# without an access point (DRT-1231: r20's first round stopped on the
+# scan enable of a flop beside a resized cell). The nets of every cell
+# within a halo of a changed cell are therefore routed again as well.
+set halo [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set bucket [expr { 10 * $halo }]
+set cells_by_bucket [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend cells_by_bucket "[expr { [$box xMin] / $bucket }],[expr { [$box yMin] / $bucket }]" $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  for { set bx [expr { $x0 / $bucket - 1 }] } { $bx <= $x1 / $bucket } { incr bx } {
+    for { set by [expr { $y0 / $bucket - 1 }] } { $by <= $y1 / $bucket } { incr by } {
+      if { ![dict exists $cells_by_bucket "$bx,$by"] } {
+        continue
+      }
+      foreach other [dict get $cells_by_bucket "$bx,$by"] {
+        set obox [$other getBBox]
+        if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] } {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco  $neighbours nets of cells beside changed cells routed again"
 # The nets that the router of the routed database left a marker on are
 # routed again as well (r20: one M2 spacing marker beside a macro, on
 # the same net through the router's last 50 iterations).
@@ -116,7 +162,17 @@ global_route -end_incremental
 # Routing and fill
 # ------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# Should a pin still find no access point, every signal wire is
+# stripped and the whole block is routed again on its guides.
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 } message] } {
+  puts "eco  detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)
