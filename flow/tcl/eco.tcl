@@ -62,7 +62,24 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+# A changed cell that abuts a neighbour can leave the neighbour's pin
+# without an access point (DRT-1231: r20's ECO round stopped twice on
+# the scan enable of a flop beside a resized cell), so every cell that
+# moves keeps a free site on each side.
+set moving {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![[$inst getMaster] isBlock] } {
+    set cell [get_cells -quiet [$inst getName]]
+    if { $cell == "" } {
+      utl::error FLW 963 "Cell [$inst getName] is not found by its name"
+    }
+    lappend moving $cell
+  }
+}
+set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $moving -left 0 -right 0
+puts "eco  [llength $moving] cells placed with a free site on each side"
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
