@@ -179,16 +179,87 @@ global_route -end_incremental
 # Routing and fill
 # ------------------------------------------------------------------
 
-# Should a pin still find no access point, every signal wire is
-# stripped and the whole block is routed again on its guides.
-if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 } message] } {
-  puts "eco  detailed routing stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+# Should a pin still find no access point (DRT-1231: r20's ECO round
+# stopped three times on the scan enable of one flop in the link region,
+# with the halo, with every net routed again, and with padded moves),
+# the router's log names the pin. Its cell is moved to the nearest
+# other legal site, its nets and its neighbours' are stripped, and the
+# router runs again, up to three times.
+proc eco_unreachable { log } {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set cells {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend cells [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+  }
+  return [lsort -unique $cells]
+}
+
+set route_log $::env(LOG_DIR)/eco.log
+set tried {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  set cells {}
+  foreach name [eco_unreachable $route_log] {
+    if { $name ni $tried } {
+      lappend cells $name
+    }
+  }
+  if { $attempt > 3 || [llength $cells] == 0 } {
+    utl::error FLW 964 "Detailed routing stopped ($message) and no new unreachable pin is named"
+  }
+  global_route -start_incremental
+  set site [[lindex [$block getRows] 0] getSite]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set stripped [dict create]
+  foreach name $cells {
+    lappend tried $name
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 965 "Cell $name named by the router is not found"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr { $x + 2 * [$site getWidth] }] $y
+    puts "eco  $name has a pin without access; moved"
+  }
+  detailed_placement
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if { [$obox xMax] < [$box xMin] - 2000 || [$obox xMin] > [$box xMax] + 2000 ||
+           [$obox yMax] < [$box yMin] - 600 || [$obox yMin] > [$box yMax] + 600 } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set stripped [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {name net} $stripped {
+    if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  puts "eco  routing attempt [expr { $attempt + 1 }]: [dict size $stripped] nets routed again"
+  global_route -end_incremental
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
