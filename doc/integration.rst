@@ -238,22 +238,22 @@ Macro power            1.2 mW on each of the 12 single-port macros and 1.8 mW on
 
 The block's drop holds only with supply bumps at least that dense.
 
-In run r17 the grid has M1 and M2 rails, M5 and M6 straps every 5.4 um
-that also join the macros' M4 supply pins, M7 straps of 0.544 um every
-10.8 um, and on both M8 and M9 a mesh of 1.6 um straps in pairs, 0.8 um
-apart, every 5.4 um. The M9 straps are the block's supply pins, and the
-chip's grid lands on them. The next build widens the M8 and M9 straps to
-1.8 um and makes the M5 and M6 straps denser (run r17, drop analysis by
-layer), so the chip takes the strap positions from the LEF view of the
-build that it integrates.
+Since run r18 the grid has M1 and M2 rails, M5 and M6 straps every
+2.7 um that also join the macros' M4 supply pins, M5 straps of 0.12 um
+every 1.08 um over the macros joined to M4 and M6, M7 straps of 0.544 um
+every 10.8 um, and on both M8 and M9 a mesh of 1.8 um straps in pairs,
+0.8 um apart, every 5.4 um. The M9 straps are the block's supply pins,
+and the chip's grid lands on them; the chip takes the strap positions
+from the LEF view of the build that it integrates.
 
 5.3 Static drop
 ---------------
 
-At the workload power and the macro powers above, the sign-off of run r17
-gives a static drop of 2.93% on VDD and 3.16%
-on VSS, against 2% per rail. The project's own estimate for this grid, on
-the placement of run r17, was 2.89% and 3.24%.
+At the workload power and the macro powers above, sign-off's drop
+analysis of the routed database of run r18 (``--only ir``) gives a static
+drop of 0.999% on VDD, worst at the ``u_cpl_addr`` macro, and 1.671% on
+VSS, worst at the ``u_qstate_owner`` macro, both on the north row, against
+2% per rail. The grid of run r17 gave 2.93% and 3.16%.
 
 The block is one level, so the whole 2% is its own. The drop of the chip's
 grid and package adds to the block's, and the chip's supply budget at the

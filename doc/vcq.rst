@@ -722,6 +722,8 @@ north-row macros in M4 to M6 and, for VSS, in the mesh around the sparse
 VSS bumps. A drop analysis by layer of the r17 placement estimated 1.28%
 and 1.74% for the denser straps above with 2.0 um mesh straps. The mesh
 is held at 1.8 um, with the 0.8 um spacing that passed DRC in run r15.
+Routed (run r18), this grid gave 0.999% on VDD and 1.671% on VSS in
+sign-off's drop analysis.
 
 The static drop is computed with the supply fed at the chip's bump sites
 over the block. The bumps are taken on a 50 um pitch, and the VSS bumps are

@@ -18,3 +18,7 @@ r16_cts,clock tree and global route (trial),0.1,0.0,7.4,0,-,-
 r17_grt,global route,-8.9,-9.6,14.6,0,-,13661
 r17_route,detailed route ECO and sign-off,-11.2,-44.0,7.8,0,0 router markers,-
 r18_grt,global route (denser grid),0.0,0.0,14.6,0,-,13692
+r18_route,detailed route (drop and clock judged; no ECO),-82.2,-18102.8,-5.1,0,0 router markers,13692
+r19_grt,global route (leaf moves; fanout repair),0.6,0.0,13.7,0,-,13751
+r19_route,detailed route (no ECO),-87.5,-11858.9,4.3,0,0 router markers,13751
+r20_grt,global route (leaf-net and gate splits),-3.7,-11.3,8.0,0,-,13736

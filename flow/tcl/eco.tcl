@@ -218,7 +218,10 @@ for { set attempt 1 } { 1 } { incr attempt } {
       $inst setPlacementStatus LOCKED
     }
   }
-  set stripped [dict create]
+  # The stopped router leaves partial wires on the nets it was routing,
+  # which the next run cannot rip up (r20: 22,076 markers that stayed
+  # through 60 iterations), so those nets are stripped again as well.
+  set stripped $touched
   foreach name $cells {
     lappend tried $name
     set inst [$block findInst $name]

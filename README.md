@@ -20,15 +20,25 @@ router's usage map and the clock tree of the same run.
 
 ## Status
 
-The block is not signed off. The whole sign-off of the routed layout of
-run r17, after its first ECO round, ended with `SIGNOFF FAIL`. Routing,
-LVS, DRC, power, SRAM margins, hold and every project check but the clock
-check pass. Setup at SS (-11.2 ps), clock skew and insertion, port skew,
-clock and data slew, and the static drop still miss, each listed with its
-figure in `signoff/pending`. The gate-level runs failed on a testbench
-monitor, which was corrected, after which all 24 passed; the views check
-failed only because the views had not yet been committed, and passed once
-they were (runs/r17_route.rst).
+The block is not signed off. The last whole sign-off is that of run r17,
+after its first ECO round, which ended with `SIGNOFF FAIL`
+(`runs/signoff.csv`). Runs r18 to r20 since then closed two of its
+classes and moved the others, each judged by the sign-off command's own
+groups on the routed database (`signoff run --only`) and by the
+project's clock check:
+
+- Static drop: the denser grid passes at 0.999% on VDD and 1.671% on VSS
+  (r18, `--only ir`).
+- Clock tree: the routed tree of r19 passes the clock check at both
+  corners (SS 345.4 ps and 69.2 ps, FF 222.3 ps and 56.8 ps), and its
+  port skew passes at sign-off. Its clock slew at TT (85.9 ps on 44 gated
+  flops), setup at SS (-87.5 ps) and data slew (127 pins) did not, since
+  r19 had no ECO round.
+- r20 splits the long leaf nets at the tree and adds slew repair, clock
+  slew repair and routing safeguards to the ECO round. Its routed tree
+  before the ECO round gave 353.5 ps of insertion at SS, 3.5 ps over the
+  limit, from one leaf net that routing made 29 ps slower than estimated
+  (runs/r20_route.rst).
 
 The RTL is frozen (the VCQ block specification, section 9.1). The frozen
 RTL gives 52,832 cells and 12,241.0 um2 after synthesis (6,645.5 um2 of
