@@ -19,8 +19,9 @@ VCQ block specification.
 
 The block is a rectangle of 203.580 x 129.060 um. Its signals are routed on
 M1 to M7, and M8 and M9 carry nothing but its power mesh. The figures in
-these notes come from run r17, the current build, whose detailed route
-ended with no router marker, and from the sign-off of that run. Figures of
+these notes come from run r17, whose detailed route ended with no router
+marker, and from the sign-off of that run, the last whole one; the drop
+and the clock tree come from runs r18 and r19, as named. Figures of
 earlier runs are named with their run.
 
 1.1 Edges and pin order
@@ -106,11 +107,13 @@ FF      0.77 V, 0 C     183.9 ps
 The specification holds insertion to at most 350 ps and skew within 80 ps
 at flops and macro clock pins alike, at SS and FF on extracted wires, and
 every register on a port path within 62.5 ps (5% of the period) of the
-mean arrival. Run r17 does not meet these yet. At SS the latest flops
-arrive at 368.4 ps with 86.2 ps of skew, at FF skew with the macro pins is
-83.0 ps, and three port registers lie 65.4 ps from the mean at SS. The
-chip's timing must take these figures until a later run meets the
-limits.
+mean arrival. Run r17 did not meet these (368.4 ps and 86.2 ps at SS).
+The routed tree of run r19 meets them at both corners, 345.4 ps and
+69.2 ps at SS and 222.3 ps and 56.8 ps at FF, and its port registers pass
+at sign-off; its mean arrival is 306.9 ps at SS and 190.3 ps at FF. The
+routed tree of run r20, before its ECO round, reaches 353.5 ps at SS
+(runs/r20_route.rst). The chip's timing must take the figures of the
+build that it integrates.
 
 2.3 Hold margin for flat timing
 -------------------------------

@@ -803,7 +803,11 @@ global-route figures must meet the limits themselves: at most 340 ps of
 insertion and 60 ps of skew at SS, which leaves 10 ps and 20 ps for the
 residual growth. Run r19, with the long nets shortened but one left,
 showed 332.9 ps and 39.6 ps at global route and 345.4 ps and 69.2 ps on
-the extracted layout.
+the extracted layout. Run r20 met the target at global route as well
+(332.9 ps and 39.6 ps) but reached 353.5 ps once routed, on a leaf net of
+six leaves 18 to 39 um out whose 7.7 ps of estimated wire became 36.4 ps:
+the 10 ps rule does not catch every long leaf net, and the hop length
+must be judged too (runs/r20_route.rst).
 
 Each macro clock pin is 25 fF, about the load of fifty flop clock pins
 (0.54 fF each). Left to itself, the tree builder puts the macros on a tree

@@ -11,8 +11,8 @@ calls for (flow of commit ``d0a52a8``): once the gates and the macro
 leaves hang on the tree, each leaf driver whose net reaches a load more
 than 10 ps away is split in two, and each gate whose flops stay over the
 slew bar gets a twin of its last buffer. It was routed in detail on 12
-threads, taken through the ECO round of commit ``RELEASE_COMMIT`` and
-signed off with ``make signoff``.
+threads, taken through the ECO round, which did not complete. No sign-off was
+run on r20.
 
 1 Tree and global route
 =======================
@@ -72,12 +72,36 @@ Detailed routing then stopped three times with DRT-1231, a pin without an
 access point, always the scan enable of ``u_cmdbuf.g_link[80].link_word[2]``
 in the link region: with the nets of every cell within 1 um of a changed
 cell routed again, with every signal net stripped, and with padded moves.
-The round now moves the cell that the router names and routes its
-neighbourhood again, which let the router go on.
+The round then moved the cell that the router names and routed its
+neighbourhood again. The router went on, but kept 22,076 markers
+through 60 iterations, and with the round's 7,370 nets stripped again
+before the retry it started from the same 53,095 markers. The retry does
+not route from a clean state after the stop, and the database of the
+round is not usable.
 
-ECO_RESULTS
+=========  ==========================================  ==========================
+Attempt    Change                                      Result
+=========  ==========================================  ==========================
+1          Nets of the changed cells routed again      DRT-1231 after 6 min
+2          Nets of cells within 1 um routed again;     DRT-1231 after 7 min
+           on a stop, every signal net stripped        again, on the same pin
+3          Moved cells keep a free site on each side   DRT-1231 on the same pin
+4          The named cell moved, its neighbourhood     22,076 markers that stay
+           routed again                                through 60 iterations
+5          As 4, with the round's nets stripped again  53,095 markers after the
+                                                       first iteration; stopped
+=========  ==========================================  ==========================
 
-4 Sign-off
-==========
+What is open
+------------
 
-SIGNOFF_RESULTS
+- The ECO round on r20: the stop on ``u_cmdbuf.g_link[80].link_word[2]``
+  comes after the sizing, clock and hold changes in the link region, and
+  which of them takes the pin's access is not yet found. The next step is
+  to find it on the placed database of the round, before routing, with
+  the router's pin access alone.
+- Clock insertion: 353.5 ps at SS on the routed tree before the round,
+  from one leaf net whose routed delay the estimate misses by 29 ps. The
+  tree step should judge leaf nets by their routed length as well.
+- Setup at SS (-81.6 ps before the round), data slew and clock slew wait
+  for the round.

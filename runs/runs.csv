@@ -22,3 +22,4 @@ r18_route,detailed route (drop and clock judged; no ECO),-82.2,-18102.8,-5.1,0,0
 r19_grt,global route (leaf moves; fanout repair),0.6,0.0,13.7,0,-,13751
 r19_route,detailed route (no ECO),-87.5,-11858.9,4.3,0,0 router markers,13751
 r20_grt,global route (leaf-net and gate splits),-3.7,-11.3,8.0,0,-,13736
+r20_route,detailed route (ECO round did not complete),-81.6,-21472.2,9.1,0,1 router marker,13736

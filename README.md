@@ -11,12 +11,12 @@ has been acknowledged. The block is one flat level, `vcq`, in ASAP7 at
 800 MHz, with 64 queues, about 53,000 cells, 18 SRAM macros, 24 scan chains
 and memory BIST.
 
-![Routed vcq, run r17](runs/route.png)
+![Routed vcq, run r20](runs/route.png)
 
 The picture shows the signal metals (M2 to M7) of the routed design of run
-r17, drawn from its database, with the ten north and eight south macros
-outlined and named. runs/ also holds the placed layout, the global
-router's usage map and the clock tree of the same run.
+r20 before its ECO round, drawn from its database, with the ten north and
+eight south macros outlined and named. runs/ also holds the placed
+layout, the global router's usage map and the clock tree of the same run.
 
 ## Status
 
@@ -49,10 +49,13 @@ scan swap, a core of 199.260 x 124.740 um at 51.99% and a die of
 ## Targets and results
 
 The table lists each target of the specification against the latest
-measured figure and the run that gave it. The figures of run r17 come
-from the RTL of commit `0815272` and the constraints, flow, ECO round and
-testbench of commit `65a1aa6`. The commits after it carry the denser power
-grid of run r18, which has been run to global route only.
+measured figure and the run that gave it. The RTL is that of commit
+`0815272` in every run. The whole sign-off of run r17 used the flow of
+commit `65a1aa6`; runs r18, r19 and r20 used the flows of commits
+`36c22a6`, `5d80fe5` and `d0a52a8`, and were judged by sign-off groups
+(`--only`) and the project's checks on the routed database. The figures
+of r20's ECO attempts came from the ECO round of the commits after
+`d0a52a8`, the last of which is the round as committed here.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,20 +66,20 @@ grid of run r18, which has been run to global route only.
 | Ingress to issue | at most 8 cycles | 8 | r17 sign-off, `+test=latency` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | r17 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | r17 sign-off |
-| Setup at SS | 0 ps | -11.2 ps, 12 of 16,916 endpoints, at `u_intake.skid_cmd` | r17 sign-off |
+| Setup at SS | 0 ps | -11.2 ps after the ECO round (r17); -81.6 ps before it (r20) | r17 sign-off; r20 final report |
 | Hold at SS and FF | 5 ps on extracted wires, 50 ps at macro inputs | +25.3 ps SS, +7.8 ps FF | r17 sign-off |
-| Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 368.4 ps, 86.2 ps; FF 250.5 ps, 83.0 ps with the macro pins | r17, check-clock |
-| Port skew | 62.5 ps | 65.4 ps at SS, 3 of 875 port registers | r17 sign-off |
-| Clock slew | 60 ps at TT | 66.9 ps on 14 pins | r17 sign-off |
-| Data slew | Liberty's 320 ps | 94 pins over, worst 499 ps at FF | r17 sign-off |
+| Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 345.4 ps, 69.2 ps; FF 222.3 ps, 56.8 ps (r19); SS 353.5 ps, 62.2 ps (r20) | r19, r20 check-clock |
+| Port skew | 62.5 ps | passes | r19, sign-off clocks group |
+| Clock slew | 60 ps at TT | 85.9 ps on 44 gated flops, no ECO round | r19, sign-off clocks group |
+| Data slew | Liberty's 320 ps | 127 pins over at SS, worst 345 ps, no ECO round | r19, sign-off electrical group |
 | SRAM path setup slack | 60 ps | 95.1 ps | r17, check-sram |
 | SLVT share | at most 35% | 16.6% | r17, check-vt |
-| Scan chains | 24, within 2% | 24 of 323 to 324 flops (0.31%), shift passes on all | r17, check-scan |
-| Memory BIST | passes on 18 macros | passes on the routed netlist; each planted fault found | r17, check-bist |
-| Detailed routing | no marker | 0 markers | r17 |
+| Scan chains | 24, within 2% | 24 of 323 to 324 flops (0.31%), shift passes on all | r17, check-scan (runs/r17_tests.rst) |
+| Memory BIST | passes on 18 macros | passes on the routed netlist from the register port and `bist_start`; each planted fault sets its fail bits | r17, check-bist (runs/r17_tests.rst) |
+| Detailed routing | no marker | 0 markers (r17, r18, r19); 1 marker (r20) | flow |
 | DRC, LVS | clean | pass | r17 sign-off |
 | Power | reported | 90.6 mW on the workload run | r17 sign-off |
-| Static IR drop | 2% per rail | 2.93% VDD, 3.16% VSS | r17 sign-off |
+| Static IR drop | 2% per rail | 0.999% VDD, 1.671% VSS | r18, sign-off ir group |
 
 ## What is closed and what is open
 
@@ -84,26 +87,30 @@ Closed: the specification and interface, the Murphi models of the sync
 ordering rule, the RTL (frozen), the testbench with coverage and mutants
 in CI (no surviving mutant), the constraints of the four modes, the
 floorplan, scan swap and stitching, detailed routing to no marker with a
-clean LVS trace, the SRAM margins, hold with its 5 ps margin, the
-hand-off views with their checks (views/, built by `make views`), the
-integration notes, and a whole sign-off run with the project's checks on
-it (run r17).
+clean LVS trace (r17 to r19), the SRAM margins, hold with its 5 ps
+margin, the static drop with the denser grid (r18), the clock tree on the
+routed layout of r19, the hand-off views with their checks (views/,
+built by `make views`, of run r17), the integration notes, the test
+records of the memory test and scan shift (runs/r17_tests.rst), and a
+whole sign-off run with the project's checks on it (run r17).
 
 Open, with their figures in `signoff/pending`:
 
-- Setup at SS misses by 11.2 ps at 12 endpoints of the intake's skid
-  register. The ECO round can only resize cells, since rebuffering stops
-  on the routed database (RSZ-0074).
-- Clock insertion (368.4 ps) and skew (86.2 ps) at SS on extracted wires,
-  and port skew (65.4 ps). Routed wires add about 36 ps and 45 ps to the
-  global route's estimate, and the latest flops all hang on one register
-  leaf of the arbiter and command buffer.
-- Clock slew at TT on 14 flops behind clock-gate chains, and data slew on
-  94 pins, which the ECO round does not repair yet.
-- Static drop of 2.93% and 3.16%. The denser grid of run r18 (M5 and M6
-  every 2.7 um, M5 straps over the macros, M8 and M9 straps of 1.8 um)
-  gave 1.28% and 1.74% in the project's own estimate (runs/r17_ir.rst),
-  and it has been built to global route only.
+- The ECO round on r20 does not complete: its detailed routing stops on
+  a pin without access (DRT-1231) in the command buffer's link region,
+  after five attempts (runs/r20_route.rst). Until it completes, setup at
+  SS (-81.6 ps before the round), clock slew at TT and data slew stay
+  open on the latest build. The round's slew repair took r20 from 558
+  pins over 288 ps to 5 under the limit before routing.
+- Clock insertion of r20 is 353.5 ps at SS, 3.5 ps over the limit, from
+  one leaf net whose routed delay the estimate misses by 29 ps. r19 met
+  both corners. Three attempts stand on record: leaf moves (r19), splits
+  of long leaf nets (r20), and the largest driver on long routed nets in
+  the ECO round (1.6 ps).
+- The whole sign-off, the release run and release 1.0 wait for an ECO
+  round that routes clean. The static drop and clock figures above come
+  from sign-off groups and the project's clock check, not from a whole
+  run.
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
@@ -130,6 +137,7 @@ signed off.
 | `make pictures` | The placed, routed, usage and clock-tree pictures in runs/ |
 | `make eco` | The ECO round on the routed database, in a flow variant of its own |
 | `make views`, `make check-views` | The hand-off views and their checks |
+| `make records RUN=... COMMIT=...` | The test record of the memory test and scan shift from the last `make signoff` |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` holds every result and is never committed. Each flow stage is
