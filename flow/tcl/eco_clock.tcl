@@ -10,8 +10,14 @@
 # did (runs/r18_route.rst). Each clock buffer that drives flops with a
 # slew over the bar at the slow corner, whose slew is above the typical
 # one, gets a twin of its size on the same input: the flops are halved
-# along the wider side, and each half is driven from its centre. Both
-# buffers are new or moved, so eco.tcl routes their nets again.
+# along the wider side, and the twin drives the second half. The twin
+# stands beside the buffer, which stays where it is: in r23 the buffer
+# moved to the centre of its half, which lengthened the routed net from
+# the buffer ahead of it (clknet_gate_525 from 0.1 fF to 10.5 fF), and
+# the queue-index flops of g_queue[37] behind it arrived at 362.0 ps
+# at SS and missed hold on their scan inputs by up to 19.7 ps at FF
+# (runs/r23_eco.rst). Each half's load is halved, which is what the
+# slew needs; the wire ahead of the gate keeps its route.
 
 namespace eval eco_clock {
   # Bar in ps at the slow corner, for the limit of 60 ps at TT
@@ -91,11 +97,7 @@ foreach entry $eco_clock::drivers {
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
   set placed [lsort -integer -index $axis $placed]
   set half [expr { [llength $placed] / 2 }]
-  set first {}
   set second {}
-  foreach item [lrange $placed 0 [expr { $half - 1 }]] {
-    lappend first [[lindex $item 0] getInst]
-  }
   foreach item [lrange $placed $half end] {
     lappend second [lindex $item 0]
   }
@@ -106,15 +108,12 @@ foreach entry $eco_clock::drivers {
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm Y] connect $net
-  set second_insts {}
   foreach iterm $second {
     vcq::move_input $iterm $net
-    lappend second_insts [$iterm getInst]
   }
-  $twin setLocation {*}[eco_clock::centre_of $second_insts]
+  $twin setLocation {*}[$driver getLocation]
   $twin setPlacementStatus PLACED
   $twin setSourceType TIMING
-  $driver setLocation {*}[eco_clock::centre_of $first]
   puts [format "eco  clock: %-40s %2d flops at %.1f ps, split with %s" \
     [$driver getName] [llength $flops] $slew [$twin getName]]
 }
