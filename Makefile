@@ -41,7 +41,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts grt route final eco-place eco signoff ci-flow model \
+.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 signoff ci-flow model \
         check-floorplan check-flow test-checks pictures picture route-picture \
         congestion-picture clock-picture clean-flow
 
@@ -98,13 +98,32 @@ eco-place: final
 eco: eco-place
 	$(ECO_STAGE) eco
 
+# A second round repairs on the extracted wires of the first round's
+# routed database. A round's new route moves the wires of the nets that
+# it changed, and its repair sees only their estimate: in r23 setup at
+# SS was +15.5 ps estimated and -47.8 ps extracted. In the second round
+# those nets keep their guides, and only its own few changes move.
+ECO2_VARIANT := eco2
+ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(ECO2_VARIANT)
+ORFS_ECO2     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(ORFS))
+ECO2_STAGE = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(ECO2_RESULTS)" PREVIOUS_RESULTS="$(ECO_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_ECO2)",$(STAGE)))))
+
+eco2-place: eco
+	$(ECO2_STAGE) ecoplace
+
+eco2: eco2-place
+	$(ECO2_STAGE) eco
+
+# The database that sign-off, the checks and the views read
+FINAL_RESULTS = $(ECO2_RESULTS)
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Every stage is rebuilt where its inputs changed, the ECO round
-# included, then the whole sign-off runs in its own folder on the ECO's
-# database, then each of the project's checks. The checks run even when
+# Every stage is rebuilt where its inputs changed, both ECO rounds
+# included, then the whole sign-off runs in its own folder on the last
+# round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
@@ -112,14 +131,14 @@ eco: eco-place
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: eco
+signoff: eco2
 	status=0; \
 	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(ECO_RESULTS)/6_final.v DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_RESULTS)/6_final.v DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-xprop NETLIST=rtl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_RESULTS)/6_final.odb \
 	  FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb || status=1; \
 	exit $$status
 
