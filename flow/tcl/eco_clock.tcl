@@ -55,6 +55,24 @@ proc eco_clock::centre_of { insts } {
   return [list [expr { round($x / [llength $insts]) }] [expr { round($y / [llength $insts]) }]]
 }
 
+# The next free index for a new buffer and its net. A second ECO round
+# finds the buffers and nets of the first in the database, and
+# dbInst_create gives NULL for a name that is taken.
+proc eco_clock::free_index { kind } {
+  variable used
+  if { ![info exists used($kind)] } {
+    set used($kind) 0
+  }
+  set block [ord::get_db_block]
+  while 1 {
+    incr used($kind)
+    if { [$block findInst "clkbuf_eco_${kind}_$used($kind)"] == "NULL" &&
+         [$block findNet "clknet_eco_${kind}_$used($kind)"] == "NULL" } {
+      return $used($kind)
+    }
+  }
+}
+
 # Clock buffers that drive flops
 set eco_clock::drivers {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -102,9 +120,10 @@ foreach entry $eco_clock::drivers {
     lappend second [lindex $item 0]
   }
   incr eco_clock::split
+  set index [eco_clock::free_index twin]
   set block [ord::get_db_block]
-  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_twin_$eco_clock::split"]
-  set net [odb::dbNet_create $block "clknet_eco_twin_$eco_clock::split"]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_twin_$index"]
+  set net [odb::dbNet_create $block "clknet_eco_twin_$index"]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm Y] connect $net
@@ -207,9 +226,10 @@ foreach entry $eco_clock::long {
     lappend second [lindex $item 0]
   }
   incr eco_clock::branches
+  set index [eco_clock::free_index branch]
   set block [ord::get_db_block]
-  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_branch_$eco_clock::branches"]
-  set net [odb::dbNet_create $block "clknet_eco_branch_$eco_clock::branches"]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_branch_$index"]
+  set net [odb::dbNet_create $block "clknet_eco_branch_$index"]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm Y] connect $net
