@@ -775,9 +775,10 @@ Below each clock gate    One chain of one to three buffers (BUFx2 to BUFx12, SLV
 Macro clock pins         One leaf buffer beside each pin (BUFx2 to BUFx12f, SLVT), on a
                          register branch, sized to the flops' mean arrival
 ``mgmt_clk``             Small tree of its own in the south
-ECO round, on extracted  A buffer that drives flops at over 55 ps of slew at SS gets a twin,
-wires                    each driving half of the flops; a tree buffer whose net reaches a
-                         child buffer more than 20 ps away is split in two the same way
+ECO round, on extracted  A buffer that drives flops at over 55 ps of slew at SS gets a twin
+wires                    beside it on the same input, each driving half of the flops; a tree
+                         buffer whose net reaches a child buffer more than 20 ps away is
+                         split in two, each half driven from its centre
 =======================  ====================================================================
 
 The tree builder gives each gated net of 8 to 17 flops a root buffer and
@@ -867,9 +868,11 @@ Power grid        Layers of section 8.4
 Placement         Global placement, scan stitching by location, detailed placement
 Clock tree        Macro clock pins balanced into the register tree
 Routing           M1 to M7 for signals
-ECO               Repair on the extracted wires of the routed database (data slew, clock
-                  slew, long tree nets, setup by sizing, hold by buffers), then a route from
-                  global route on, in which the nets of unchanged cells keep their guides
+ECO               Two rounds, each on the extracted wires of the routed database before
+                  it: repair of data slew, clock slew, long tree nets, setup by sizing and
+                  hold by buffers, then a route from global route on, in which the nets of
+                  unchanged cells keep their guides and changed nets keep theirs beside
+                  new ones
 ================  ============================================================================
 
 Flops come out LVT because the LVT libraries are read first. The clock

@@ -26,3 +26,4 @@ r20_route,detailed route (ECO round did not complete),-81.6,-21472.2,9.1,0,1 rou
 r21_eco,ECO round routed from global route (r20 base),-197.9,-65916.7,-15.0,0,0 router markers,13758
 r22_eco,ECO round with unchanged nets' guides kept (r20 base),-57.7,-10141.1,-9.0,0,0 router markers,13758
 r23_eco,ECO round with old guides beside new ones (r20 base),-47.8,-2706.7,-19.7,0,0 router markers,13766
+r24_eco,ECO round with gate-buffer twins in place (r20 base),-49.3,-4644.6,-12.2,0,0 router markers,13766
