@@ -43,6 +43,9 @@ Hold at FF                    -19.7 ps (20)                -12.2 ps (20)
 Clock at SS (check-clock)     362.0 ps, 77.3 ps (FAIL)     333.8 ps, 49.5 ps (PASS)
 Clock at FF (check-clock)     228.0 ps, 53.8 ps (PASS)     214.4 ps, 38.9 ps (PASS)
 Mean flop arrival SS, FF      310.1 ps, 190.4 ps           309.8 ps, 190.4 ps
+Read address (check-sram)     41.6 ps, 47.7 ps of 60 ps    23.5 ps, 27.0 ps of 60 ps
+                              (FAIL)                       (FAIL), from
+                                                           ``u_cmdbuf.stale[46]``
 Router markers                0                            0
 ============================  ===========================  ===========================
 
@@ -68,6 +71,6 @@ through 21 cells. Two things set it, from the report:
 What is open
 ------------
 
-- Setup and hold at FF need a repair that sees the routed wires of the
+- Setup, hold at FF and the read-address margin need a repair that sees the routed wires of the
   round's own changes: a second round on this round's routed database
   (``make eco2``), in which those nets keep their guides.
