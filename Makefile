@@ -114,15 +114,18 @@ eco2-place: eco
 eco2: eco2-place
 	$(ECO2_STAGE) eco
 
-# The database that sign-off, the checks and the views read
-FINAL_RESULTS = $(ECO2_RESULTS)
+# The database that sign-off, the checks and the views read. The second
+# round of run r25 missed hold by 32.0 ps at FF (the first, r24, by
+# 12.2 ps), since a split of a buffer near the root moved the arrival of
+# half the tree (runs/r25_eco.rst); sign-off reads the first round.
+FINAL_RESULTS = $(ECO_RESULTS)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Every stage is rebuilt where its inputs changed, both ECO rounds
-# included, then the whole sign-off runs in its own folder on the last
+# Every stage is rebuilt where its inputs changed, the first ECO round
+# included, then the whole sign-off runs in its own folder on that
 # round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
@@ -131,7 +134,7 @@ FINAL_RESULTS = $(ECO2_RESULTS)
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: eco2
+signoff: eco
 	status=0; \
 	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \

@@ -2,8 +2,7 @@
 # views.mk    Hand-off views of the VCQ block and their checks
 # ==================================================================
 
-# The views are made from the final database of the last ECO round,
-# which sign-off reads, and from its GDS and SPEF. VIEWS_RESULTS=$(FLOW_RESULTS)
+# The views are made from the final database that sign-off reads, and from its GDS and SPEF. VIEWS_RESULTS=$(FLOW_RESULTS)
 # takes the base flow's instead. An empty VIEWS_SPEF estimates the wires
 # from placement, for a database that is not routed yet, and then no
 # SPEF view is written.
