@@ -539,7 +539,7 @@ it.
 =================
 
 ``make views`` writes the views below into ``build/views``, from the final
-database of the second ECO round, which sign-off reads, and from its GDS and
+database of the ECO round, which sign-off reads, and from its GDS and
 extracted parasitics. Figures that rest on the SRAM macro models are
 estimates, because those models are abstract and have a typical view only.
 

@@ -868,11 +868,11 @@ Power grid        Layers of section 8.4
 Placement         Global placement, scan stitching by location, detailed placement
 Clock tree        Macro clock pins balanced into the register tree
 Routing           M1 to M7 for signals
-ECO               Two rounds, each on the extracted wires of the routed database before
-                  it: repair of data slew, clock slew, long tree nets, setup by sizing and
-                  hold by buffers, then a route from global route on, in which the nets of
-                  unchanged cells keep their guides and changed nets keep theirs beside
-                  new ones
+ECO               One round on the extracted wires of the routed database: repair of data
+                  slew, clock slew, long tree nets, setup by sizing and hold by buffers,
+                  then a route from global route on, in which the nets of unchanged cells
+                  keep their guides and changed nets keep theirs beside new ones. A second
+                  round (``make eco2``) stands outside sign-off (run r25)
 ================  ============================================================================
 
 Flops come out LVT because the LVT libraries are read first. The clock

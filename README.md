@@ -136,11 +136,11 @@ signed off.
 | `make ci-flow` | The flow through global placement and its checks, as CI runs it |
 | `make early` | Early sign-off of constraints and taps on the placed database |
 | `make route`, `make final` | Clock tree, global and detailed routing, filler cells and GDS |
-| `make signoff` | Every stage, both ECO rounds, the views, the whole sign-off and the project's own checks |
+| `make signoff` | Every stage, the ECO round, the views, the whole sign-off and the project's own checks |
 | `make checks` | The project's own checks (clock, SRAM slack, Vt, X, BIST, scan, scan pins) |
 | `make pictures` | The placed, routed, usage and clock-tree pictures in runs/ |
 | `make eco-place`, `make eco` | The first ECO round on the routed database, in a flow variant of its own: the repair, then the route |
-| `make eco2-place`, `make eco2` | The second ECO round, on the first round's routed database |
+| `make eco2-place`, `make eco2` | A second ECO round on the first round's routed database, outside sign-off (run r25 made the clock worse) |
 | `make views`, `make check-views` | The hand-off views and their checks |
 | `make records RUN=... COMMIT=...` | The test record of the memory test and scan shift from the last `make signoff` |
 | `make model` | The Murphi models (outside CI) |
