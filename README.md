@@ -37,12 +37,14 @@ The block is not signed off: the whole sign-off ended with `SIGNOFF OPEN`.
   goals; the project's clock check passes at SS and FF.
 - Open (signoff/pending): setup at SS -49.3 ps on the
   `u_cmdbuf.forward_from` to `u_cmdbuf.stale` paths; hold at FF
-  -12.2 ps on 20 scan inputs of queue-index flops (hold at SS keeps
-  4.7 ps, under the specification's 5 ps margin); the command buffer's
+  -12.2 ps on 20 scan inputs of queue-index flops, and at TT -5.0 ps on
+  2 of them (hold at SS keeps 4.7 ps, under the specification's 5 ps
+  margin); the command buffer's
   read address keeps 23.5 ps against 60 ps (check-sram).
 - Attempts on record for the open timing: ECO rounds r21 to r25
   (runs/r21_eco.rst to runs/r25_eco.rst). r24 closed the clock limits
-  (SS 333.8 ps and 49.5 ps, FF 214.4 ps and 38.9 ps) and hold at SS. A
+  (SS 333.8 ps and 49.5 ps, FF 214.4 ps and 38.9 ps) and brought hold at
+SS from -16.3 ps to +4.7 ps. A
   second round, r25, improved setup by 6.1 ps but split a buffer next to
   the clock root, and missed the clock limits and hold; sign-off reads
   r24.
@@ -89,7 +91,7 @@ ordering rule, the RTL (frozen), the testbench with coverage and mutants
 in CI (no surviving mutant), the constraints of the four modes, the
 floorplan, scan swap and stitching, detailed routing to no marker with a
 clean LVS trace, the clock tree at SS and FF on the routed layout, the
-static drop, clock and data slew, hold at SS, the hand-off views with
+static drop, clock and data slew, the hand-off views with
 their checks (views/, of run r24), the integration notes, the test
 records of the memory test and scan shift (runs/r24_tests.rst), and the
 whole sign-off with the project's checks on it (run r24).
