@@ -115,3 +115,30 @@ Release run
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF FAIL vcq (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+
+Project checks in make signoff
+==============================
+
+::
+
+   VT PASS SLVT share 16.3% is within 35%
+   XPROP PASS
+   BIST PASS
+   BIST PASS
+   BIST PASS
+   BIST PASS
+   SCAN 0 of 24 chains failed
+   SCAN PASS
+   CLOCK PASS at corner SS
+   CLOCK PASS at corner FF
+   SRAM u_cmdbuf_hi.g_macro.u_macro          raddr_in        23.5  FAIL     u_cmdbuf.stale[46]$_SDFF_PN0_/QN -> u_cmdbuf_hi.g_macro.u_macro/raddr_in[4]
+   SRAM u_cmdbuf_lo.g_macro.u_macro          raddr_in        27.0  FAIL     u_cmdbuf.stale[46]$_SDFF_PN0_/QN -> u_cmdbuf_lo.g_macro.u_macro/raddr_in[4]
+   SRAM worst slack 23.5 ps, limit 60.0 ps
+   SRAM FAIL 2 pin groups below 60.0 ps or untimed
+   ARCS PASS SS
+   ARCS PASS TT
+   ARCS PASS FF
+   PINS PASS
+   TOP PASS two copies on track, 3 corners timed from the views
+   XPROP PASS
+   check_floorplan: all checks passed
