@@ -41,7 +41,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 signoff ci-flow model \
+.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt signoff ci-flow model \
         check-floorplan check-flow test-checks pictures picture route-picture \
         congestion-picture clock-picture clean-flow
 
@@ -114,18 +114,34 @@ eco2-place: eco
 eco2: eco2-place
 	$(ECO2_STAGE) eco
 
-# The database that sign-off, the checks and the views read. The second
-# round of run r25 missed hold by 32.0 ps at FF (the first, r24, by
-# 12.2 ps), since a split of a buffer near the root moved the arrival of
-# half the tree (runs/r25_eco.rst); sign-off reads the first round.
-FINAL_RESULTS = $(ECO_RESULTS)
+# ------------------------------------------------------------------
+# Vt swap
+# ------------------------------------------------------------------
+
+# Cells on the paths that still miss after the first ECO round take
+# another Vt of the same cell, on its routed database. The swap moves
+# no pin and no wire, so no route follows: the stage writes the swapped
+# database, and the final report and the GDS are made from it. The
+# second round of run r25 missed hold by 32.0 ps at FF (the first, r24,
+# by 12.2 ps), since a split of a buffer near the root moved the arrival
+# of half the tree (runs/r25_eco.rst), so the swap follows the first.
+VT_VARIANT := vt
+VT_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(VT_VARIANT)
+ORFS_VT     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(VT_VARIANT),$(ORFS))
+VT_STAGE    = $(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(VT_RESULTS)" PREVIOUS_RESULTS="$(ECO_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_VT)",$(STAGE)))
+
+vt: eco
+	$(VT_STAGE) vtswap
+
+# The database that sign-off, the checks and the views read
+FINAL_RESULTS = $(VT_RESULTS)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
 # Every stage is rebuilt where its inputs changed, the first ECO round
-# included, then the whole sign-off runs in its own folder on that
+# and the Vt swap included, then the whole sign-off runs in its own folder on that
 # round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
@@ -134,7 +150,7 @@ FINAL_RESULTS = $(ECO_RESULTS)
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full
 SIGNOFF_FLAGS ?=
 
-signoff: eco
+signoff: vt
 	status=0; \
 	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \

@@ -873,6 +873,12 @@ ECO               One round on the extracted wires of the routed database: repai
                   then a route from global route on, in which the nets of unchanged cells
                   keep their guides and changed nets keep theirs beside new ones. A second
                   round (``make eco2``) stands outside sign-off (run r25)
+Vt swap           On the routed database of the ECO round, with its extracted wires at SS,
+                  TT and FF: cells of the paths below target take a faster Vt of the same
+                  cell (setup: 3 ps at SS, SRAM paths counted from their 60 ps) or a slower
+                  one (hold: 5 ps at every corner, where setup keeps its target). The flavors share
+                  outline and pin shapes, so no wire moves and no route follows. SLVT is
+                  capped at 30% of the logic cells
 ================  ============================================================================
 
 Flops come out LVT because the LVT libraries are read first. The clock

@@ -162,3 +162,21 @@ export USE_FILL = 0
 # 5 ps that the chip's flat timing takes.
 export ECO_SETUP_SLACK_MARGIN = 15
 export ECO_HOLD_SLACK_MARGIN  = 12
+
+# ------------------------------------------------------------------
+# Vt swap
+# ------------------------------------------------------------------
+
+# Cells on the paths that still miss after the ECO round take another
+# Vt of the same cell, on the routed database (flow/tcl/vt_swap.tcl).
+# Setup keeps 3 ps at SS (SRAM paths count from the specification's
+# 60 ps, which the flow's constraints give as a path delay), and hold
+# the specification's 5 ps margin at SS, TT and FF. SLVT stays
+# at most 30% of the logic cells, under the specification's 35%. The
+# typical corner's libraries are the platform's TT views with the same
+# macro views.
+export VT_SETUP_TARGET = 3
+export VT_HOLD_TARGET  = 5
+export VT_SLVT_LIMIT   = 0.30
+export VT_PASSES       = 30
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -6,8 +6,11 @@
 # The checkout is laid anew each session, so every file looks newer
 # than the databases. A stage is therefore judged by a hash of its
 # inputs' content, kept beside its database. When the hash matches,
-# the stage's results are touched in flow order and the flow skips
-# them. When it differs, the results are removed and the stage runs.
+# the stage's results take the date of its record, which was written
+# when the stage ended, so that they stay in flow order and keep their
+# dates against the files made from them (the views), and the flow
+# skips them. When it differs, the results are removed and the stage
+# runs.
 
 set -euo pipefail
 
@@ -126,6 +129,18 @@ case $stage in
             ECO_PLACED=$RESULTS/5_eco_place.odb ECO_GUIDES=$RESULTS/5_eco_guides.txt ECO_OUT=$RESULTS/6_1_fill.odb \
             && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
     ;;
+  vtswap)
+    section="Vt swap"
+    database=6_final.odb
+    previous=6_final.odb
+    previous_dir=${PREVIOUS_RESULTS:?}
+    outputs=('6_1_fill*' log:6_report.log log:vt_swap.log '6_final.odb' '6_final.def' '6_final.v'
+             '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/vt_swap.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
+    target="run RUN_SCRIPT=$tcl/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap VT_DB=$previous_dir/6_final.odb \
+            VT_SDC=$previous_dir/6_final.sdc VT_SPEF=$previous_dir/6_final.spef VT_OUT=$RESULTS/6_1_fill.odb \
+            && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
+    ;;
   *)
     echo "stage.sh: unknown stage '$stage'" >&2
     exit 2
@@ -175,7 +190,7 @@ if [ -f "$record" ] && [ "$(head -n 1 "$record")" = "$key" ] && [ -f "$database"
   echo "stage.sh: $stage inputs unchanged ($key), results kept"
   for pattern in "${outputs[@]}"; do
     for file in $(expand "$pattern"); do
-      touch "$file"
+      touch -r "$record" "$file"
     done
   done
   # The flow is not called: a stage run through the flow's 'run' target

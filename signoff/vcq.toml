@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/vcq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vcq/eco/6_final.odb"
-gds   = "build/flow/results/asap7/vcq/eco/6_final.gds"
+odb   = "build/flow/results/asap7/vcq/vt/6_final.odb"
+gds   = "build/flow/results/asap7/vcq/vt/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
