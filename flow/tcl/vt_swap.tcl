@@ -186,12 +186,23 @@ proc path_cells { path_end } {
 
 # Paths below their target at one corner, one for each endpoint, read
 # at once: the timer frees its path ends at the next query. Each is
-# {slack target cells}.
+# {slack target cells launch capture}, where launch and capture are the
+# registers at the two ends, or "" for a port.
+proc path_register { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm == "NULL" || $iterm == "" } {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
 proc misses { delay corner target args } {
   set result {}
   foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $target {*}$args] {
-    lappend result [list [get_property $path_end slack] $target [path_cells $path_end]]
+    lappend result [list [get_property $path_end slack] $target [path_cells $path_end] \
+                      [path_register [get_property $path_end startpoint]] \
+                      [path_register [get_property $path_end endpoint]]]
   }
   return $result
 }
@@ -361,6 +372,135 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
 }
 
 # ------------------------------------------------------------------
+# Hold: slower buffers below the launching register's clock gate
+# ------------------------------------------------------------------
+
+# In r24 the hold misses that are left run from a queue-index register
+# straight into the scan input of another, with no cell between them,
+# and the capture register's gate hangs below a tree net that the ECO
+# round split, 43.5 ps later at FF than the launching register's gate.
+# The launching register there is already RVT. Below each clock gate
+# one chain of one to three buffers clocks only that gate's registers,
+# so a slower flavor of a buffer in that chain delays those registers
+# alone, and only by a few ps. A chain buffer takes it where the hold
+# miss improves, no path into those registers falls below its hold
+# target (or below its slack before, where that was lower), and every
+# path out of them keeps its setup target; otherwise it goes back.
+
+# The buffers between a register's clock pin and its clock gate, nearest
+# first, or {} when no clock gate is reached through buffers alone
+proc gate_chain { register } {
+  set chain {}
+  set iterm [$register findITerm CLK]
+  if { $iterm == "NULL" } {
+    return {}
+  }
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver == "" } {
+      return {}
+    }
+    set name [[$driver getMaster] getName]
+    if { [string match ICG* $name] } {
+      return $chain
+    }
+    if { ![string match BUF* $name] } {
+      return {}
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# The registers that a chain clocks
+proc chain_registers { chain } {
+  set registers {}
+  foreach buffer $chain {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] && ![string match BUF* [[$inst getMaster] getName]] } {
+        lappend registers [get_cells -quiet [$inst getName]]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc worst_slack { args } {
+  set path_end [lindex [find_timing_paths {*}$args -sort_by_slack] 0]
+  return [expr { $path_end == "" ? 1e9 : [get_property $path_end slack] }]
+}
+
+proc hold_into { registers } {
+  global corners
+  set slacks {}
+  foreach corner $corners {
+    lappend slacks [worst_slack -path_delay min -scenes $corner -to $registers]
+  }
+  return $slacks
+}
+
+set swapped_clock [dict create]
+for { set pass 1 } { $pass <= $passes } { incr pass } {
+  set paths [hold_misses]
+  if { [llength $paths] == 0 } {
+    puts "vt   clock pass $pass: no path below its target"
+    break
+  }
+  set count 0
+  foreach path $paths {
+    lassign $path slack target cells launch capture
+    if { $launch == "" || $capture == "" } {
+      continue
+    }
+    set chain [gate_chain $launch]
+    set registers [chain_registers $chain]
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set capture_pins [get_pins -quiet "[$capture getName]/*" -filter "direction == input"]
+    foreach buffer $chain {
+      set master [$buffer getMaster]
+      set slower [flavor_step $master -1]
+      if { $slower == "" } {
+        continue
+      }
+      set before_miss [worst_slack -path_delay min -scenes [lindex $corners 2] -to $capture_pins]
+      set before_into [hold_into $registers]
+      swap $buffer $slower
+      set ok [expr { [worst_slack -path_delay min -scenes [lindex $corners 2] -to $capture_pins] > $before_miss }]
+      foreach before $before_into after [hold_into $registers] {
+        if { $after < min($hold_target, $before) } {
+          set ok 0
+        }
+      }
+      if { $ok && [worst_slack -path_delay max -scenes slow -from $registers] < $setup_target } {
+        set ok 0
+      }
+      if { !$ok } {
+        swap $buffer $master
+        continue
+      }
+      dict set swapped_clock [$buffer getName] [$master getName]
+      incr count
+      break
+    }
+  }
+  puts [format "vt   clock pass %d: %d paths miss, worst %.1f ps to target, %d gate buffers swapped slower" \
+    $pass [llength $paths] [worst $paths] $count]
+  if { $count == 0 } {
+    break
+  }
+}
+
+# ------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------
 
@@ -371,8 +511,9 @@ foreach corner $corners {
 }
 set left_setup [setup_misses]
 set left_hold [hold_misses]
-puts [format "vt   %d cells swapped faster, %d slower; %d setup paths and %d hold paths below target" \
-  [dict size $swapped_up] [dict size $swapped_down] [llength $left_setup] [llength $left_hold]]
+puts [format "vt   %d cells swapped faster, %d slower, %d gate buffers slower; %d setup paths and %d hold paths below target" \
+  [dict size $swapped_up] [dict size $swapped_down] [dict size $swapped_clock] [llength $left_setup] \
+  [llength $left_hold]]
 if { [llength $left_setup] } {
   puts [format "vt   setup: worst %.1f ps to target" [worst $left_setup]]
 }
@@ -397,6 +538,9 @@ dict for {name from} $swapped_up {
 }
 dict for {name from} $swapped_down {
   puts $handle "slower $name $from [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name from} $swapped_clock {
+  puts $handle "clock $name $from [[[$block findInst $name] getMaster] getName]"
 }
 close $handle
 
