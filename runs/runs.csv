@@ -28,3 +28,4 @@ r22_eco,ECO round with unchanged nets' guides kept (r20 base),-57.7,-10141.1,-9.
 r23_eco,ECO round with old guides beside new ones (r20 base),-47.8,-2706.7,-19.7,0,0 router markers,13766
 r24_eco,ECO round with gate-buffer twins in place (r20 base),-49.3,-4644.6,-12.2,0,0 router markers,13766
 r25_eco,second ECO round on r24 (outside sign-off),-43.2,-1860.6,-32.0,0,0 router markers,13780
+r26_vt,Vt swap on the ECO round of r24 (no new route),4.3,0.0,5.3,0,0 router markers,13766
