@@ -3,26 +3,42 @@
 .. ==================================================================
 
 =======================
-VCQ release notes, 1.0
+VCQ release notes, 1.1
 =======================
 
 1 Release
 =========
 
-Release 1.0 of ``vcq`` is the commit that brings these notes, and its
-figures come from commit ``e53d2e7``: the frozen RTL of commit
-``0815272``, laid out by run r24 (the base flow of run r20
-and one ECO round on its routed database). Every figure below comes from
-the whole sign-off of run r24, ``make signoff`` with the flow of commit
-``e53d2e7``, whose flow, constraints and sign-off configuration the
-release commit keeps unchanged, unless another run is named.
+Release 1.1 of ``vcq`` is the commit that brings these notes, and its
+figures come from commit ``c5a409d``: the frozen RTL of commit
+``0815272``, laid out by run r26 (the base flow of run r20, the first ECO
+round of run r24 on its routed database, and a Vt swap on that round's
+routed database). Every figure below comes from the whole sign-off of run
+r26, ``make signoff`` with the flow of commit ``c5a409d``, unless another
+run is named. The release commit changes only documents and records
+against it.
 
-The block is not signed off. The whole sign-off ended with
-``SIGNOFF OPEN`` (28 groups passed, slack open), and the release run (``signoff run signoff/vcq.toml
---release``) with ``SIGNOFF FAIL (29 groups passed; slack failed, since the release bars admit no open item)``, since the release bars admit no open
-item. The open items are listed in section 3. The chip team integrates
-1.0 with those items known; none of them changes a port, a pin position,
-the register map or a test procedure.
+The block is signed off. The whole sign-off ended with
+``SIGNOFF PASS vcq: 29 passed``, with every project check passing
+(clock, SRAM paths, SLVT share, scan, memory test, four-state,
+floorplan, views). The release run (``signoff run signoff/vcq.toml
+--release``) on the same database ended with ``SIGNOFF PASS vcq: 30 passed`` (the record group passed as well).
+Nothing stands in ``signoff/pending``.
+
+1.1 Changes since 1.0
+---------------------
+
+- Timing closed. 1.0 (run r24) missed setup at SS by 49.3 ps and hold at
+  FF by 12.2 ps, and kept 23.5 ps of the 60 ps SRAM margin. The Vt swap
+  of run r26 (runs/r26_vt.rst) gave 85 cells a faster Vt, 28 a slower
+  one and seven clock-gate chain buffers a slower one; the flavors share
+  outline and pins, so no wire moved. Setup at SS is +4.3 ps, hold +14.3
+  ps at SS, +12.1 ps at TT and +5.3 ps at FF, and the read address keeps
+  64.8 ps.
+- Ports, pin positions, the register map and the test procedures are
+  unchanged. The LEF abstract's pins are those of 1.0; the Liberty views
+  carry the new timing. The clock arrivals of section 2.2 of the
+  integration notes moved by at most 0.1 ps.
 
 2 Contents
 ==========
@@ -36,51 +52,16 @@ Integration notes                      The VCQ integration notes
 LEF abstract, Liberty at SS, TT, FF    ``views/`` (committed), rebuilt by ``make views``
 GDS, netlists, SPEF, mode SDCs, scan   ``build/views`` from ``make views`` (not committed)
 description, pin list
-Test records                           ``runs/r24_tests.rst`` (memory test and scan shift on the
+Test records                           ``runs/r26_tests.rst`` (memory test and scan shift on the
                                        routed netlist)
-Sign-off figures                       ``runs/signoff.csv``
+Sign-off figures                       ``runs/signoff.csv``, ``runs/r26_signoff.rst``
 =====================================  ==============================================================
 
 3 Open items
 ============
 
-Each open item stands in ``signoff/pending`` with the same figure.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 12 48
-
-   * - Item
-     - Figure (run r24)
-     - Limit
-     - Reason and attempts
-   * - Setup at SS
-     - -49.3 ps, 304 endpoints in func
-     - 0 ps
-     - The ``u_cmdbuf.forward_from`` to ``u_cmdbuf.stale`` paths, 21
-       cells deep, launched at 333.8 ps and captured at 280.9 ps. The ECO
-       repair closes them at +15 ps on estimated wires, and the routed
-       wires of the nets that it changes cost 50 to 65 ps. Five rounds
-       stand on record (r21 to r25, runs/r21_eco.rst to
-       runs/r25_eco.rst); the second round of r25 gained 6.1 ps but broke
-       the clock limits.
-   * - Hold at FF
-     - -12.2 ps on 20 endpoints; -5.0 ps on 2 at TT
-     - 5 ps (specification), 0 ps (sign-off)
-     - Scan inputs of queue-index flops (``QN`` to ``SI``) below the ECO
-       round's tree splits, whose new routes moved the capture clock
-       after the hold repair had judged them on estimated wires
-       (runs/r24_eco.rst).
-   * - Hold at SS, 5 ps margin
-     - +4.7 ps (flow report)
-     - 5 ps (specification)
-     - Passes sign-off's bar of 0 ps, under the specification's margin
-       for flat timing at the top.
-   * - SRAM read-address margin
-     - 23.5 ps (``u_cmdbuf_hi``), 27.0 ps (``u_cmdbuf_lo``)
-     - 60 ps
-     - Launched from ``u_cmdbuf.stale``, on the logic of the setup miss;
-       r23 kept 41.6 ps and 47.7 ps. Every other macro pin group passes.
+None stands in ``signoff/pending``. Section 4 lists what is estimated or
+not measured here.
 
 4 Known weaknesses
 ==================
@@ -94,8 +75,11 @@ Each open item stands in ``signoff/pending`` with the same figure.
   cells' pins, since the kit has no LVS deck.
 - The SPEF views are one extraction written under each corner's name;
   the extraction rules of the kit have no corner of their own.
-- The hold margin for flat timing is the specification's 5 ps; hold read
-  at the top with eight instances is not run here.
+- The hold margin for flat timing is the specification's 5 ps, and FF
+  keeps 5.3 ps of it; hold read at the top with eight instances is not
+  run here.
+- The setup margin at SS is 4.3 ps, which the Vt swap's 3 ps target
+  set; the SLVT share is 16.4% against the specification's 35%.
 - The static drop rests on the bump map that the VCQ block
   specification, section 8.4, assumes, and on estimated macro powers.
 
@@ -104,9 +88,9 @@ Each open item stands in ``signoff/pending`` with the same figure.
 
 ``make signoff`` on a clean checkout of the release commit, with an
 empty ``build/`` (a link to a cache folder outside the checkout), runs
-every flow stage, the ECO round, the views, the whole sign-off and
-the project's checks. Flow stages run on 8 threads and detailed routing
+every flow stage, the ECO round, the Vt swap, the views, the whole
+sign-off and the project's checks. Flow stages run on 8 threads and detailed routing
 on 12, and at those counts the flow repeats exactly: the first ECO round
-of run r24, run a second time, gave the same final report to the last
-digit. The sign-off figures of ``runs/signoff.csv`` are then reproduced
+of run r24, run a second time in run r26, gave the same final report to
+the last digit. The sign-off figures of ``runs/signoff.csv`` are then reproduced
 within the sign-off command's record tolerance.

@@ -779,6 +779,9 @@ ECO round, on extracted  A buffer that drives flops at over 55 ps of slew at SS 
 wires                    beside it on the same input, each driving half of the flops; a tree
                          buffer whose net reaches a child buffer more than 20 ps away is
                          split in two, each half driven from its centre
+Vt swap, on extracted    A buffer of the chain below a clock gate may take a slower Vt where
+wires                    a hold miss runs from that gate's registers with no cell between
+                         two registers (run r26: seven buffers, to LVT or RVT)
 =======================  ====================================================================
 
 The tree builder gives each gated net of 8 to 17 flops a root buffer and

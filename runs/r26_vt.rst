@@ -95,10 +95,10 @@ SLVT share                    16.3%                        16.4%
 Cell area, with macros        13,766 um2                   13,766 um2
 ============================  ===========================  ===========================
 
-The read-address figure of r26 is check-sram's on the first pass of the
-stage, before the gate-chain step was added; that step touches no path
-into a macro. The clock figures are check-clock's on r26's database:
-the flop latency at SS went from a mean of 309.8 ps to 309.9 ps.
+The read-address and clock figures of r26 are those of check-sram and
+check-clock inside r26's ``make signoff`` (runs/r26_signoff.rst); the
+flop latency at SS went from a mean of 309.8 ps to 309.9 ps. The hold
+figure at TT of r24 is sign-off's; the flow's report has no TT corner.
 
 Worst setup path at SS after the swap
 -------------------------------------
@@ -134,5 +134,7 @@ between the two. The gate-chain step took the three buffers below
 What is open
 ============
 
-Nothing in the flow's own report. The whole sign-off of r26 is in
-``runs/r26_signoff.rst``.
+Nothing: the whole sign-off of r26 ended with ``SIGNOFF PASS`` and every
+project check passed (``runs/r26_signoff.rst``). Setup at SS keeps
+4.3 ps and hold at FF 5.3 ps, near their targets of 3 ps and 5 ps,
+since the stage stops at its targets.

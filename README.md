@@ -11,43 +11,37 @@ has been acknowledged. The block is one flat level, `vcq`, in ASAP7 at
 800 MHz, with 64 queues, about 53,000 cells, 18 SRAM macros, 24 scan chains
 and memory BIST.
 
-![Routed vcq, run r24](runs/route.png)
+![Routed vcq, run r26](runs/route.png)
 
 The picture shows the signal metals (M2 to M7) of the routed design of run
-r24, after its ECO round, drawn from its database, with the ten north and
-eight south macros outlined and named.
+r26, drawn from its database, with the ten north and eight south macros
+outlined and named. r26 keeps the wires of r24's ECO round: its Vt swap
+moves no wire.
 
 ## Status
 
-Release 1.0 is the commit that brings its release notes (doc/), and its
-figures come from commit `e53d2e7`: the whole sign-off of run r24,
-`make signoff` with the flow of that commit, recorded in
-`runs/signoff.csv`. The flow, constraints and sign-off configuration are
-unchanged since; only the text of the pending list was brought to these
-figures. The release notes are in
-doc/, and the release run (`signoff run signoff/vcq.toml --release`)
-ended with `SIGNOFF FAIL (29 groups passed; slack failed, since the release bars admit no open item)`.
+The block is signed off: `make signoff` on run r26 ended with
+`SIGNOFF PASS vcq: 29 passed`, and every project check in it passed
+(figures from commit `c5a409d`, recorded in `runs/signoff.csv`;
+runs/r26_signoff.rst). The release run
+(`signoff run signoff/vcq.toml --release`) on the same database ended
+with `SIGNOFF PASS vcq: 30 passed`. Release 1.1 is the commit that brings
+its release notes (doc/); only documents and records changed after
+`c5a409d`.
 
-The block is not signed off: the whole sign-off ended with `SIGNOFF OPEN`.
-
-- Passed in full (28 groups): clocks (tree, port skew, clock slew),
-  electrical (data slew, capacitance), static drop, LVS, DRC, routing
-  with no router marker, the bench, coverage, mutants, equivalence, the
-  rebuilt views, crossings, corners, parasitics, grid, placement and the
-  goals; the project's clock check passes at SS and FF.
-- Open (signoff/pending): setup at SS -49.3 ps on the
-  `u_cmdbuf.forward_from` to `u_cmdbuf.stale` paths; hold at FF
-  -12.2 ps on 20 scan inputs of queue-index flops, and at TT -5.0 ps on
-  2 of them (hold at SS keeps 4.7 ps, under the specification's 5 ps
-  margin); the command buffer's
-  read address keeps 23.5 ps against 60 ps (check-sram).
-- Attempts on record for the open timing: ECO rounds r21 to r25
-  (runs/r21_eco.rst to runs/r25_eco.rst). r24 closed the clock limits
-  (SS 333.8 ps and 49.5 ps, FF 214.4 ps and 38.9 ps) and brought hold at
-SS from -16.3 ps to +4.7 ps. A
-  second round, r25, improved setup by 6.1 ps but split a buffer next to
-  the clock root, and missed the clock limits and hold; sign-off reads
-  r24.
+- r26 is the base flow of run r20, the first ECO round of r24 (run again,
+  with the same figures), and a Vt swap on that round's routed database
+  (`make vt`, runs/r26_vt.rst). Cells on the paths that missed take
+  another Vt of the same cell, which has the same outline and pins, so no
+  wire moves: setup at SS went from -49.3 ps to +4.3 ps, hold at FF from
+  -12.2 ps to +5.3 ps, and the read-address margin from 23.5 ps to
+  64.8 ps against 60 ps.
+- Passed in full (29 groups): slack in all four modes at SS, TT and FF,
+  clocks (tree, port skew, clock slew), electrical (data slew,
+  capacitance), static drop, LVS, DRC, routing with no router marker, the
+  bench, coverage, mutants, equivalence, the rebuilt views, crossings,
+  corners, parasitics, grid, placement and the goals.
+- Nothing stands in signoff/pending.
 
 The RTL is frozen (the VCQ block specification, section 9.1). The frozen
 RTL gives 52,832 cells and 12,241.0 um2 after synthesis (6,645.5 um2 of
@@ -58,31 +52,31 @@ scan swap, a core of 199.260 x 124.740 um at 51.99% and a die of
 ## Targets and results
 
 The table lists each target of the specification against the figure of
-the whole sign-off of run r24 (flow of commit `e53d2e7`, RTL of commit
-`0815272`) unless another run is named.
+the whole sign-off of run r26 (`make signoff` with the flow of commit
+`c5a409d`, RTL of commit `0815272`) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 | 52,814 after synthesis | r24 sign-off |
-| Die area | at most 26,275 um2 | 26,274 um2 (203.580 x 129.060 um) | r24 sign-off |
-| Outline | 1.6:1, 52% after the scan swap | core 199.260 x 124.740 um | r24 sign-off, check-floorplan |
-| Throughput | 1.000 command per cycle | 1.000 | r24 sign-off, `+test=workload` |
-| Ingress to issue | at most 8 cycles | 8 | r24 sign-off, `+test=latency` |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | r24 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | r24 sign-off |
-| Setup at SS | 0 ps | -49.3 ps, 304 endpoints (open) | r24 sign-off |
-| Hold at SS and FF | 5 ps on extracted wires, 50 ps at macro inputs | -12.2 ps FF (20 endpoints), -5.0 ps TT (2), SS passes at +4.7 ps in the flow's report (open); macro inputs keep 63.3 ps SS and 13.8 ps FF of slack over their 50 ps hold time in the flow's report | r24 sign-off |
-| Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 333.8 ps, 49.5 ps; FF 214.4 ps, 38.9 ps | r24, check-clock |
-| Port skew, clock slew | 62.5 ps; 60 ps at TT | port skew 22.5 ps at SS; clock slew 59.2 ps at TT, 0 of 7,786 pins over | r24 sign-off, clocks group |
-| Data slew | Liberty's limits | 0 pins over at SS, TT and FF; worst 301.8 ps against 320 ps at SS | r24 sign-off, electrical group |
-| SRAM path setup slack | 60 ps | 23.5 ps at the command buffer's read address (open) | r24, check-sram |
-| SLVT share | at most 35% | 16.3% | r24, check-vt |
-| Scan chains | 24, within 2% | 24 chains of 323 to 324 flops (0.31%), shift passes through all 24 chains on the routed netlist | r24, check-scan (runs/r24_tests.rst) |
-| Memory BIST | passes on 18 macros | passes on the routed netlist from the register port and from `bist_start`; each planted fault sets its fail bits | r24, check-bist (runs/r24_tests.rst) |
-| Detailed routing | no marker | 0 markers | r24 ECO route, sign-off routing group |
-| DRC, LVS | clean | pass: 0 DRC markers judged, 0 shorts, 0 of 60,632 nets open | r24 sign-off |
-| Power | reported | 90.6 mW on the workload run | r24 sign-off |
-| Static IR drop | 2% per rail | 0.999% VDD, 1.671% VSS | r24 sign-off, ir group |
+| Cells | about 50,000 | 52,814 after synthesis | r26 sign-off |
+| Die area | at most 26,275 um2 | 26,274 um2 (203.580 x 129.060 um) | r26 sign-off |
+| Outline | 1.6:1, 52% after the scan swap | core 199.260 x 124.740 um | r26 sign-off, check-floorplan |
+| Throughput | 1.000 command per cycle | 1.000 | r26 sign-off, `+test=workload` |
+| Ingress to issue | at most 8 cycles | 8 | r26 sign-off, `+test=latency` |
+| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | r26 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | r26 sign-off |
+| Setup at SS | 0 ps | +4.3 ps in all four modes | r26 sign-off, slack group |
+| Hold at SS and FF | 5 ps on extracted wires, 50 ps at macro inputs | +14.3 ps SS, +12.1 ps TT, +5.3 ps FF; macro inputs keep 63.3 ps SS and 13.8 ps FF of slack over their 50 ps hold time in the flow's report | r26 sign-off, slack group |
+| Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 333.8 ps, 49.5 ps; FF 214.4 ps, 38.9 ps | r26, check-clock |
+| Port skew, clock slew | 62.5 ps; 60 ps at TT | port skew 22.4 ps at SS; clock slew 59.2 ps at TT, 0 of 7,786 pins over | r26 sign-off, clocks group |
+| Data slew | Liberty's limits | 0 pins over at SS, TT and FF; worst 301.8 ps against 320 ps at SS | r26 sign-off, electrical group |
+| SRAM path setup slack | 60 ps | 64.8 ps at the command buffer's read address | r26, check-sram |
+| SLVT share | at most 35% | 16.4% | r26, check-vt |
+| Scan chains | 24, within 2% | 24 chains of 323 to 324 flops (0.31%), shift passes through all 24 chains on the routed netlist | r26, check-scan (runs/r26_tests.rst) |
+| Memory BIST | passes on 18 macros | passes on the routed netlist from the register port and from `bist_start`; each planted fault sets its fail bits | r26, check-bist (runs/r26_tests.rst) |
+| Detailed routing | no marker | 0 markers | r24 ECO route (kept by r26), sign-off routing group |
+| DRC, LVS | clean | pass: 0 DRC markers judged, 0 shorts, 0 of 60,632 nets open | r26 sign-off |
+| Power | reported | 90.6 mW on the workload run | r26 sign-off |
+| Static IR drop | 2% per rail | 0.999% VDD, 1.671% VSS | r26 sign-off, ir group |
 
 ## What is closed and what is open
 
@@ -91,17 +85,16 @@ ordering rule, the RTL (frozen), the testbench with coverage and mutants
 in CI (no surviving mutant), the constraints of the four modes, the
 floorplan, scan swap and stitching, detailed routing to no marker with a
 clean LVS trace, the clock tree at SS and FF on the routed layout, the
-static drop, clock and data slew, the hand-off views with
-their checks (views/, of run r24), the integration notes, the test
-records of the memory test and scan shift (runs/r24_tests.rst), and the
-whole sign-off with the project's checks on it (run r24).
+static drop, clock and data slew, setup and hold at every corner with the
+specification's 5 ps hold margin, the SRAM path margin, the hand-off
+views with their checks (views/, of run r26), the integration notes, the
+test records of the memory test and scan shift (runs/r26_tests.rst), and
+the whole sign-off with the project's checks on it (run r26).
 
-Open, with their figures in `signoff/pending` and the release notes:
-setup at SS, hold at FF, the 5 ps hold margin at SS, and the SRAM
-read-address margin. Each of them has five ECO attempts on record, and
-what limits them is written in runs/r24_eco.rst and runs/r25_eco.rst:
-the repair judges the nets that it changes on estimated wires, and
-their routed wires cost 50 to 65 ps on the `u_cmdbuf.stale` paths.
+Open: nothing in signoff/pending. What is not measured here stands in the
+release notes' known weaknesses: hold read at the top with eight
+instances is not run, and the macros have abstract models with a typical
+view only.
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
@@ -123,10 +116,11 @@ signed off.
 | `make ci-flow` | The flow through global placement and its checks, as CI runs it |
 | `make early` | Early sign-off of constraints and taps on the placed database |
 | `make route`, `make final` | Clock tree, global and detailed routing, filler cells and GDS |
-| `make signoff` | Every stage, the ECO round, the views, the whole sign-off and the project's own checks |
+| `make signoff` | Every stage, the ECO round, the Vt swap, the views, the whole sign-off and the project's own checks |
 | `make checks` | The project's own checks (clock, SRAM slack, Vt, X, BIST, scan, scan pins) |
 | `make pictures` | The placed, routed, usage and clock-tree pictures in runs/ |
 | `make eco-place`, `make eco` | The first ECO round on the routed database, in a flow variant of its own: the repair, then the route |
+| `make vt` | The Vt swap on the first ECO round's routed database, in a flow variant of its own; sign-off reads its database |
 | `make eco2-place`, `make eco2` | A second ECO round on the first round's routed database, outside sign-off (run r25 made the clock worse) |
 | `make views`, `make check-views` | The hand-off views and their checks |
 | `make records RUN=... COMMIT=...` | The test record of the memory test and scan shift from the last `make signoff` |
