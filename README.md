@@ -64,7 +64,7 @@ the whole sign-off of run r26 (`make signoff` with the flow of commit
 | Ingress to issue | at most 8 cycles | 8 | r26 sign-off, `+test=latency` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | r26 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | r26 sign-off |
-| Setup at SS | 0 ps | +4.3 ps in all four modes | r26 sign-off, slack group |
+| Setup at SS | 0 ps | +4.3 ps in func, capture and bist; +860.1 ps in shift | r26 sign-off, slack group |
 | Hold at SS and FF | 5 ps on extracted wires, 50 ps at macro inputs | +14.3 ps SS, +12.1 ps TT, +5.3 ps FF; macro inputs keep 63.3 ps SS and 13.8 ps FF of slack over their 50 ps hold time in the flow's report | r26 sign-off, slack group |
 | Clock insertion, skew | 350 ps, 80 ps at SS and FF | SS 333.8 ps, 49.5 ps; FF 214.4 ps, 38.9 ps | r26, check-clock |
 | Port skew, clock slew | 62.5 ps; 60 ps at TT | port skew 22.4 ps at SS; clock slew 59.2 ps at TT, 0 of 7,786 pins over | r26 sign-off, clocks group |
