@@ -2,6 +2,7 @@
   "top": "vcq",
   "files": [
     "rtl/vcq_pkg.sv",
+    "rtl/vcq_revision_pkg.sv",
     "rtl/vcq.sv",
     "rtl/vcq_arbiter.sv",
     "rtl/vcq_bist_collar.sv",
@@ -20,6 +21,7 @@
     "rtl/vcq_regport.sv",
     "rtl/vcq_regs.sv",
     "rtl/vcq_reset_sync.sv",
+    "rtl/vcq_revision.sv",
     "rtl/vcq_rewrite.sv",
     "rtl/vcq_secded_correct.sv",
     "rtl/vcq_sync_bit.sv",

@@ -374,6 +374,7 @@ Address            Name        Type  Fields
 0x000C             BIST        RO    17:0 fail bit per macro; 30 any fail; 31 DONE
 0x0010             ECC_COUNT   RW    15:0 corrected map errors, saturating; a write clears it
 0x0014             STRAY_ACK   RW    15:0 stray acknowledgements, saturating; a write clears it
+0x0018             REVISION    RO    7:0 METAL metal revision; 15:8 ECO status of a metal-only change
 0x0020             TBL_ADDR    RW    10:0 INDEX; 13:12 SEL (0 vSID, 1 vASID, 2 owner, 3 progress)
 0x0024             TBL_LO      RW    31:0 data word LO
 0x0028             TBL_HI      RW    31:0 data word HI
@@ -382,6 +383,12 @@ Address            Name        Type  Fields
 0x0600 + 4q        QSTAT[q]    RO    7:0 OCCUPANCY; 8 SYNC_PENDING; 9 STOPPED
 0x0800 + 4q        QINDEX[q]   RW    15:0 index of the queue's next command
 =================  ==========  ====  ===========================================================
+
+``REVISION`` tells software which metal revision of the layout it runs on.
+``METAL`` is 0x00 in the first layout and counts up with each metal-only
+change. ``ECO`` reads zero until a metal-only change gives one of its bits a
+status of its own, which that change's notes then define. In the first
+layout every bit of both fields is set by a tie cell.
 
 ``CTRL.EN`` resets to 0 and is cleared by every memory test start.
 ``QCFG`` resets to ``CREDIT`` 16, ``WEIGHT`` 1 and ``STOP`` clear. A

@@ -43,6 +43,7 @@ package vcq_ref_pkg;
   localparam logic [13:0] REG_BIST      = 14'h000C;
   localparam logic [13:0] REG_ECC_COUNT = 14'h0010;
   localparam logic [13:0] REG_STRAY_ACK = 14'h0014;
+  localparam logic [13:0] REG_REVISION  = 14'h0018;
   localparam logic [13:0] REG_TBL_ADDR  = 14'h0020;
   localparam logic [13:0] REG_TBL_LO    = 14'h0024;
   localparam logic [13:0] REG_TBL_HI    = 14'h0028;
@@ -52,6 +53,11 @@ package vcq_ref_pkg;
   localparam logic [13:0] REG_QINDEX    = 14'h0800;
 
   localparam logic [31:0] BLOCK_ID = 32'h5643_0001;
+
+  // REVISION reads the metal revision and the ECO field that the
+  // layout's tie cells give (the interface, section 6.2)
+  localparam logic [31:0] REVISION_VALUE = {16'd0, vcq_revision_pkg::ECO_FIELD,
+                                            vcq_revision_pkg::METAL_REVISION};
 
   // Table select
   localparam int SEL_VSID     = 0;
@@ -1012,6 +1018,8 @@ package vcq_ref_pkg;
           value = ecc_low;
         REG_STRAY_ACK:
           value = stray_count;
+        REG_REVISION:
+          value = REVISION_VALUE;
         REG_TBL_ADDR:
           value = tbl_addr;
         REG_TBL_LO: begin

@@ -78,6 +78,7 @@ module vcq_regs #(
   localparam logic [11:0] WORD_BIST      = 12'h003;
   localparam logic [11:0] WORD_ECC_COUNT = 12'h004;
   localparam logic [11:0] WORD_STRAY_ACK = 12'h005;
+  localparam logic [11:0] WORD_REVISION  = 12'h006;
   localparam logic [11:0] WORD_TBL_ADDR  = 12'h008;
   localparam logic [11:0] WORD_TBL_LO    = 12'h009;
   localparam logic [11:0] WORD_TBL_HI    = 12'h00A;
@@ -485,6 +486,12 @@ module vcq_regs #(
   // ================================================================
 
   logic [31:0] read_value;
+  logic [15:0] revision;
+
+  // Metal revision and ECO field, one tie cell a bit
+  vcq_revision u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     read_value = '0;
@@ -495,6 +502,7 @@ module vcq_regs #(
       WORD_BIST:      read_value = {bist_done, |fail, 12'd0, fail};
       WORD_ECC_COUNT: read_value = {16'd0, ecc_count};
       WORD_STRAY_ACK: read_value = {16'd0, stray_count};
+      WORD_REVISION:  read_value = {16'd0, revision};
       WORD_TBL_ADDR:  read_value = {18'd0, tbl_sel, 1'b0, tbl_index};
       WORD_TBL_LO:    read_value = tbl_lo;
       WORD_TBL_HI:    read_value = tbl_hi;
