@@ -15,7 +15,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES    := 8
 ROUTE_CORES  := 12
 FLOW_WORK    := $(PROJECT)/build/flow
+
+# Layouts: base is release 1.1, with no spare cells; spare is release
+# 1.2, with spare cells and the revision's spare ties. Each has its own
+# ECO round and Vt swap (eco and vt for base, spare_eco and spare_vt).
 FLOW_VARIANT ?= base
+LAYOUT_TAG    = $(if $(filter base,$(FLOW_VARIANT)),,$(FLOW_VARIANT)_)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(FLOW_VARIANT)
 
 # The constraints are read from constraints/flow.sdc once it exists.
@@ -84,7 +89,7 @@ final: route
 # A repair round on the final database, written as a flow variant of
 # its own. The final report and the GDS are then made from it there.
 # The router of the round runs on the route stage's threads.
-ECO_VARIANT := eco
+ECO_VARIANT := $(LAYOUT_TAG)eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(ECO_VARIANT)
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
@@ -103,7 +108,7 @@ eco: eco-place
 # it changed, and its repair sees only their estimate: in r23 setup at
 # SS was +15.5 ps estimated and -47.8 ps extracted. In the second round
 # those nets keep their guides, and only its own few changes move.
-ECO2_VARIANT := eco2
+ECO2_VARIANT := $(LAYOUT_TAG)eco2
 ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(ECO2_VARIANT)
 ORFS_ECO2     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(ORFS))
 ECO2_STAGE = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(ECO2_RESULTS)" PREVIOUS_RESULTS="$(ECO_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_ECO2)",$(STAGE)))))
@@ -125,7 +130,7 @@ eco2: eco2-place
 # second round of run r25 missed hold by 32.0 ps at FF (the first, r24,
 # by 12.2 ps), since a split of a buffer near the root moved the arrival
 # of half the tree (runs/r25_eco.rst), so the swap follows the first.
-VT_VARIANT := vt
+VT_VARIANT := $(LAYOUT_TAG)vt
 VT_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(VT_VARIANT)
 ORFS_VT     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(VT_VARIANT),$(ORFS))
 VT_STAGE    = $(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(VT_RESULTS)" PREVIOUS_RESULTS="$(ECO_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_VT)",$(STAGE)))
@@ -147,12 +152,13 @@ FINAL_RESULTS = $(VT_RESULTS)
 # four-state check runs on the RTL as well.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the figures.
-SIGNOFF_OUT   := $(PROJECT)/build/signoff/full
+SIGNOFF_OUT   := $(PROJECT)/build/signoff/full$(if $(LAYOUT_TAG),-$(FLOW_VARIANT))
 SIGNOFF_FLAGS ?=
+SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(VT_VARIANT)
 
 signoff: vt
 	status=0; \
-	signoff run signoff/vcq.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vcq.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_RESULTS)/6_final.v DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	done; \

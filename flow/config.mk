@@ -10,9 +10,9 @@ export PLATFORM        = asap7
 export DESIGN_NAME     = vcq
 export DESIGN_NICKNAME = vcq
 
-# The package goes first so that every unit sees its types.
-export VERILOG_FILES = $(PROJECT)/rtl/vcq_pkg.sv \
-                       $(filter-out %/vcq_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
+# The packages go first so that every unit sees their types.
+export VERILOG_FILES = $(PROJECT)/rtl/vcq_pkg.sv $(PROJECT)/rtl/vcq_revision_pkg.sv \
+                       $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
 export SDC_FILE      = $(FLOW_SDC)
 
 # SDC_FILE is unset by the clock tree stage, which reads the SDC again.
@@ -94,9 +94,13 @@ export PLACE_DENSITY = 0.56
 
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_TCL)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_TCL)/supply.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_TCL)/spares.tcl
 export POST_RESIZE_TCL               = $(FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_TCL)/place_repair.tcl
+
+# Spare cells and the revision's spare ties are placed at the end of
+# global placement in the layouts named spare* (flow/tcl/spares.tcl).
+export SPARE_CELLS = $(if $(filter spare%,$(FLOW_VARIANT)),1,0)
 
 # Margins are in ps, the unit of the ASAP7 Liberty.
 export TNS_END_PERCENT    = 100

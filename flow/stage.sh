@@ -53,7 +53,7 @@ case $stage in
     database=2_floorplan.odb
     previous=1_synth.odb
     outputs=('2_*')
-    inputs=("$tcl"/setup.tcl "$tcl"/outline.tcl "$tcl"/floorplan.tcl "$tcl"/pdn.tcl "$tcl"/scan.tcl)
+    inputs=("$tcl"/setup.tcl "$tcl"/outline.tcl "$tcl"/revision.tcl "$tcl"/floorplan.tcl "$tcl"/pdn.tcl "$tcl"/scan.tcl)
     ;;
   gplace)
     section="Placement"
@@ -61,7 +61,7 @@ case $stage in
     database=3_3_place_gp.odb
     previous=2_floorplan.odb
     outputs=('3_1_*' '3_2_*' '3_3_*')
-    inputs=("$tcl"/setup.tcl "$tcl"/pins.tcl "$tcl"/stitch.tcl "$tcl"/supply.tcl)
+    inputs=("$tcl"/setup.tcl "$tcl"/pins.tcl "$tcl"/stitch.tcl "$tcl"/supply.tcl "$tcl"/spares.tcl)
     ;;
   place)
     section="Placement"
@@ -139,6 +139,19 @@ case $stage in
     inputs=("$tcl"/vt_swap.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl "$tcl"/timing.tcl)
     target="run RUN_SCRIPT=$tcl/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap VT_DB=$previous_dir/6_final.odb \
             VT_SDC=$previous_dir/6_final.sdc VT_SPEF=$previous_dir/6_final.spef VT_OUT=$RESULTS/6_1_fill.odb \
+            && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
+    ;;
+  metaleco)
+    section="Vt swap"
+    database=6_final.odb
+    previous=6_final.odb
+    previous_dir=${PREVIOUS_RESULTS:?}
+    outputs=('6_1_fill*' log:6_report.log log:metal_eco.log '6_final.odb' '6_final.def' '6_final.v'
+             '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/metal_eco.tcl "$tcl"/route_layers.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl
+            "$tcl"/timing.tcl "${METAL_EDITS:?}")
+    target="run RUN_SCRIPT=$tcl/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco METAL_DB=$previous_dir/6_final.odb \
+            METAL_SDC=$previous_dir/6_final.sdc METAL_EDITS=$METAL_EDITS METAL_OUT=$RESULTS/6_1_fill.odb \
             && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
     ;;
   *)

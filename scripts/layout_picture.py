@@ -219,12 +219,19 @@ def draw_place(header, records):
     canvas.macros(records.get("macro", []), "#1f3f8f", qcolour("#a8bde8"), "#10204a")
     for _, *corners in records.get("pin", []):
         canvas.marker("square", canvas.rect(*map(int, corners)).center(), "#e00000", size=1.6)
+
+    # Spare cells are a few um across, so each is drawn as a dot on top
+    spares = [corners for unit, *corners in cells if unit == "spare"]
+    for corners in spares:
+        canvas.marker("dot", canvas.rect(*map(int, corners)).center(), "#000000", size=2.4)
     canvas.die_outline()
 
     canvas.key_title("Unit")
     for words, colour, _ in UNITS:
         canvas.key(colour, words)
     canvas.key(UNNAMED, "Unnamed logic")
+    if spares:
+        canvas.key("#000000", "Spare cell", "dot")
     canvas.key("#a8bde8", "Macro", edge="#1f3f8f")
     canvas.key("#e00000", "Pin", "square")
     canvas.key_y += 8

@@ -46,6 +46,9 @@ if { $view == "place" } {
     }
     set name [$inst getName]
     set unit [expr { [string first . $name] < 0 ? "top" : [lindex [split $name .] 0] }]
+    if { [string match spare_* $name] } {
+      set unit spare
+    }
     puts $out "cell $unit [corners [$inst getBBox]]"
   }
   foreach bterm [$block getBTerms] {

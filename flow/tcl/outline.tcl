@@ -54,6 +54,16 @@ set utilization [expr { ($cell_area + $macro_area) / ($width * $height) }]
 
 set die_width [expr { $width + 2 * $margin }]
 set die_height [expr { $height + 2 * $margin }]
+
+# The outline was frozen with the RTL (release 1.1). A later netlist
+# keeps it, and the figures above are reported for comparison.
+set derived [format "%.3f x %.3f" $die_width $die_height]
+if { [llength $vcq::frozen_die] == 2 } {
+  lassign $vcq::frozen_die die_width die_height
+  set width [expr { $die_width - 2 * $margin }]
+  set height [expr { $die_height - 2 * $margin }]
+}
+set utilization [expr { ($cell_area + $macro_area) / ($width * $height) }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $width }] [expr { $margin + $height }]]
@@ -71,5 +81,9 @@ foreach channel [list stdout $report] {
   puts $channel [format "outline  core ratio       %10.3f" [expr { $width / $height }]]
   puts $channel [format "outline  die              %8.3f x %.3f um" $die_width $die_height]
   puts $channel [format "outline  utilization      %10.2f %%" [expr { 100 * $utilization }]]
+  puts $channel "outline  derived die      $derived um, frozen die [join $vcq::frozen_die { x }] um"
 }
 close $report
+
+# The REVISION register's tie cells keep their nets (revision.tcl)
+source $::env(FLOW_TCL)/revision.tcl

@@ -27,6 +27,10 @@ namespace eval vcq {
     {u_cmdbuf_lo    u_cmdbuf_hi}
   }
 
+  # Die frozen with the RTL at release 1.1, in um (width, height); the
+  # outline that outline.tcl derives from the netlist is reported beside it
+  variable frozen_die {203.580 129.060}
+
   # Narrowest channel between pairs: five hold buffers on each macro
   # input and the collar logic need about 12 um beside a 42 um macro.
   variable min_channel 12.0
@@ -65,6 +69,47 @@ namespace eval vcq {
     DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
   }
+
+  # ----------------------------------------------------------------
+  # Spare cells
+  # ----------------------------------------------------------------
+
+  # Clusters stand on a lattice whose columns are the centre lines of
+  # the channels between macro pairs and of the pairs themselves (18 um
+  # apart), and whose rows are 21 um apart. A lattice point within the
+  # clearance of a macro is left out, so that a cluster stands on a
+  # channel's centre line, clear of the pin escapes on both sides. The
+  # first row and column keep the edge margin from the core's edge,
+  # where the pins stand.
+  variable spare_origin    {11.79 11.0}
+  variable spare_pitch     {17.955 21.0}
+  variable spare_clearance 6.0
+  variable spare_edge      8.0
+
+  # One cluster: the gates that a fix of control logic, the arbiter,
+  # the sync tracker or the register port most often needs, and two
+  # scan flops. All are LVT, the flavor of the logic; the flops are the
+  # smallest of those that the design uses.
+  variable spare_mix {
+    inv   INVx2_ASAP7_75t_L
+    buf   BUFx2_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2  NOR2x1_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L
+    oai21 OAI21x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L
+    xor2  XOR2x1_ASAP7_75t_L
+    mux   AO22x1_ASAP7_75t_L
+    ff0   SDFHx1_ASAP7_75t_L
+    ff1   SDFHx1_ASAP7_75t_L
+  }
+  variable spare_tie   TIELOx1_ASAP7_75t_L
+  variable tie_high    TIEHIx1_ASAP7_75t_L
+  variable tie_low     TIELOx1_ASAP7_75t_L
+
+  # The REVISION register's tie cells, one a bit, from the RTL
+  variable revision_ties u_regs.u_revision.*
+  variable revision_bits 16
 
   # ----------------------------------------------------------------
   # Pipeline stages

@@ -48,6 +48,60 @@ set located {}
 foreach inst $flops {
   lappend located [list $inst {*}[centre $inst]]
 }
+
+# A hop between two registers of different clock nets (a clock gate's
+# output, or the root) joins two subtrees whose arrivals the tree does
+# not balance against each other, and the fast corner's hold on such a
+# hop has no cell to spend (run r26: 5.3 ps). Inside each half strip,
+# the next register is therefore taken, among the next ones in order
+# that lie within a short distance, from the clock net of the last one
+# where one is there; otherwise the order stays that of location.
+variable hop_window 32
+variable hop_reach  [vcq::dbu 10.0]
+
+proc clock_net_of { inst } {
+  return [[$inst findITerm CLK] getNet]
+}
+
+proc gate_order { entries } {
+  set order {}
+  set left $entries
+  while { [llength $left] > 0 } {
+    set pick 0
+    if { [llength $order] > 0 } {
+      set last [lindex $order end]
+      set net [clock_net_of [lindex $last 0]]
+      if { [clock_net_of [lindex $left 0 0]] != $net } {
+        set limit [expr { min([llength $left], $::hop_window) }]
+        for { set index 1 } { $index < $limit } { incr index } {
+          set entry [lindex $left $index]
+          if { abs([lindex $entry 2] - [lindex $last 2]) > $::hop_reach } {
+            break
+          }
+          if { [clock_net_of [lindex $entry 0]] == $net } {
+            set pick $index
+            break
+          }
+        }
+      }
+    }
+    lappend order [lindex $left $pick]
+    set left [lreplace $left $pick $pick]
+  }
+  return $order
+}
+
+proc crossing_hops { entries } {
+  set hops 0
+  for { set index 1 } { $index < [llength $entries] } { incr index } {
+    if { [clock_net_of [lindex $entries $index 0]] != [clock_net_of [lindex $entries [expr { $index - 1 }] 0]] } {
+      incr hops
+    }
+  }
+  return $hops
+}
+set hops_by_location 0
+set hops_by_gate 0
 set located [lsort -integer -index 1 $located]
 
 set total [llength $located]
@@ -62,9 +116,14 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   incr start $size
 
   set half [expr { $size / 2 }]
-  set order [concat \
+  set by_location [concat \
     [lsort -integer -increasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]] \
     [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+  set order [concat \
+    [gate_order [lsort -integer -increasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]]] \
+    [gate_order [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]]
+  incr hops_by_location [crossing_hops $by_location]
+  incr hops_by_gate [crossing_hops $order]
 
   set members {}
   set others {}
@@ -186,3 +245,5 @@ foreach inst [$block getInsts] {
 
 puts [format "stitch  %d flops in %d chains of %d to %d, %d lockup latches" \
   $total $chains $base [expr { $base + ($extra > 0) }] $lockups]
+puts [format "stitch  hops between clock nets: %d in location order, %d in gate order" \
+  $hops_by_location $hops_by_gate]
