@@ -51,8 +51,8 @@ define views_run
 	grep '^VIEWS ' $(3)
 endef
 
-.PHONY: views views-commit check-views check-views-arcs check-views-pins check-views-top \
-        check-views-fail $(addprefix check-views-arcs-,$(VIEWS_CORNERS))
+.PHONY: views views-commit check-views check-views-arcs check-views-pins check-views-top check-views-lef \
+        check-views-fail check-views-top-fail $(addprefix check-views-arcs-,$(VIEWS_CORNERS))
 
 views: $(VIEWS_FILES)
 
@@ -145,7 +145,7 @@ VIEWS_CHECK        = $(VIEWS_OUT)/check
 VIEWS_TOLERANCE    = 3.0
 VIEWS_SUPPLY_LAYER = M9
 
-check-views: check-views-arcs check-views-pins check-views-top
+check-views: check-views-arcs check-views-pins check-views-top check-views-lef check-views-fail
 
 # Boundary arcs of each timing view against the block's own timing at
 # that corner, without derates and input driving cells
@@ -163,8 +163,18 @@ check-views-pins: $(VIEWS_OUT)/vcq.lef $(VIEWS_OUT)/vcq.gds $(VIEWS_WORK)/platfo
 	  --platform $(VIEWS_WORK)/platform.tcl --interface doc/interface.rst --specification doc/vcq.rst \
 	  --supply-layer $(VIEWS_SUPPLY_LAYER)
 
+# The outline, signal pins and supply straps against the LEF of a
+# release, taken from its commit (release 1.1 by default)
+VIEWS_RELEASE ?= 9d32b7c
+
+check-views-lef: $(VIEWS_OUT)/vcq.lef $(VIEWS_BIN)/compare_lef.py
+	mkdir -p $(VIEWS_CHECK)/lef
+	git show $(VIEWS_RELEASE):views/vcq.lef > $(VIEWS_CHECK)/lef/release.lef
+	python3 $(VIEWS_BIN)/compare_lef.py $(VIEWS_CHECK)/lef/release.lef $(VIEWS_OUT)/vcq.lef
+
 # Two copies, one mirrored, on track in a test top and timed at every
-# corner from the views alone
+# corner from the views alone, at the specification's port budgets and
+# margins
 check-views-top: $(VIEWS_OUT)/vcq.lef $(VIEWS_LIBERTY) $(VIEWS_BIN)/top.tcl tests/cases/views_top.v \
                  tests/cases/views_top.sdc
 	VIEWS_PLATFORM=$(VIEWS_WORK)/platform.tcl VIEWS_LEF=$(VIEWS_OUT)/vcq.lef \
@@ -177,12 +187,15 @@ check-views-top: $(VIEWS_OUT)/vcq.lef $(VIEWS_LIBERTY) $(VIEWS_BIN)/top.tcl test
 
 # Each views check must fail on its bad input: the typical view taken
 # for the slow one, a LEF pin turned to a vertical layer on the west
-# edge, and a LEF pin moved off its track. The timing view session must
-# refuse constraints that still set a driving cell.
+# edge, a LEF pin moved off its track, and a timing view with one arc
+# made slower. The timing view session must refuse constraints that
+# still set a driving cell.
 VIEWS_FAIL   = $(VIEWS_CHECK)/fail
 VIEWS_EXPECT = tests/checks/expect_fail.sh
+VIEWS_SLOW   = tests/checks/slow_arc.sh
 
-check-views-fail: check-views-arcs-ss $(VIEWS_OUT)/vcq.lef $(VIEWS_OUT)/vcq.gds $(VIEWS_LIBERTY)
+check-views-fail: check-views-arcs-ss check-views-top-fail $(VIEWS_OUT)/vcq.lef $(VIEWS_OUT)/vcq.gds \
+                  $(VIEWS_LIBERTY)
 	mkdir -p $(VIEWS_FAIL)
 	$(VIEWS_EXPECT) 'ARCS FAIL SS' \
 	  python3 $(VIEWS_BIN)/check_arcs.py --corner ss --liberty $(VIEWS_OUT)/vcq_tt.lib \
@@ -199,6 +212,31 @@ check-views-fail: check-views-arcs-ss $(VIEWS_OUT)/vcq.lef $(VIEWS_OUT)/vcq.gds 
 	  env VIEWS_PLATFORM=$(VIEWS_WORK)/platform.tcl VIEWS_LEF=$(VIEWS_FAIL)/off_track.lef \
 	  VIEWS_LIBERTY='$(VIEWS_LIBERTY)' VIEWS_CHECK=$(VIEWS_FAIL)/top \
 	  scripts/checks/openroad_check.sh TOP $(VIEWS_FAIL)/top/top.log $(VIEWS_BIN)/top.tcl
+	sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT  0.000 /' $(VIEWS_OUT)/vcq.lef > $(VIEWS_FAIL)/moved_pin.lef
+	$(VIEWS_EXPECT) 'LEF FAIL 1 differences' \
+	  python3 $(VIEWS_BIN)/compare_lef.py $(VIEWS_OUT)/vcq.lef $(VIEWS_FAIL)/moved_pin.lef
 	$(VIEWS_EXPECT) 'VIEWS FAIL the views constraints .* still set a driving cell' \
 	  env $(VIEWS_SETTINGS) VIEWS_CORNER=ss VIEWS_LIBS='$(VIEWS_LIBS_ss)' VIEWS_SDC=constraints/func.sdc \
 	  VIEWS_OUTPUT=$(VIEWS_FAIL)/vcq_ss_driven.lib $(VIEWS_SESSION) $(VIEWS_BIN)/liberty.tcl
+
+# The top check must fail on a slower arc at either margin: in_full[63]
+# 100 ps late at SS misses setup, and the hold of reg_wdata[29] 15 ps
+# longer at FF leaves a positive slack under the 5 ps hold margin.
+# Arguments: corner, pin, timing type, table, delay in ps, folder and
+# the expected message.
+define views_slow_top
+	$(VIEWS_SLOW) $(VIEWS_OUT)/vcq_$(1).lib '$(2)' $(3) $(4) $(5) $(VIEWS_FAIL)/$(6)/vcq_$(1).lib
+	$(VIEWS_EXPECT) '$(7)' \
+	  env VIEWS_PLATFORM=$(VIEWS_WORK)/platform.tcl VIEWS_LEF=$(VIEWS_OUT)/vcq.lef \
+	  VIEWS_LIBERTY='$(patsubst $(VIEWS_OUT)/vcq_$(1).lib,$(VIEWS_FAIL)/$(6)/vcq_$(1).lib,$(VIEWS_LIBERTY))' \
+	  VIEWS_CHECK=$(VIEWS_FAIL)/$(6) \
+	  scripts/checks/openroad_check.sh TOP $(VIEWS_FAIL)/$(6)/top.log $(VIEWS_BIN)/top.tcl
+endef
+
+VIEWS_SLOW_SETUP = TOP FAIL SS setup slack -[0-9.]+ ps below 0\.0 ps from u_(west|east)/in_full\[63\]
+VIEWS_SLOW_HOLD  = TOP FAIL FF hold slack [0-9.]+ ps below 5\.0 ps from (west|east)_reg_wdata\[29\]
+
+check-views-top-fail: $(VIEWS_OUT)/vcq.lef $(VIEWS_LIBERTY) $(VIEWS_BIN)/top.tcl tests/cases/views_top.v \
+                      tests/cases/views_top.sdc $(VIEWS_SLOW)
+	$(call views_slow_top,ss,in_full[63],rising_edge,cell_rise,100,slow_setup,$(VIEWS_SLOW_SETUP))
+	$(call views_slow_top,ff,reg_wdata[29],hold_rising,fall_constraint,15,slow_hold,$(VIEWS_SLOW_HOLD))

@@ -27,17 +27,93 @@ foreach file [concat $lef $libraries $netlist $sdc] {
 # Views
 # ------------------------------------------------------------------
 
+# Each timing view gives its library name, the pins that have arcs, and
+# for each clock pin the rising-edge insertion delay of its earliest and
+# latest register (min_clock_tree_path, max_clock_tree_path).
+proc read_view { library } {
+  set view [dict create name "" unit "" clocks {} timed {} tree {}]
+  set pin ""
+  set sense ""
+  set type ""
+  set table ""
+  set handle [open $library]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name] } {
+      dict set view name $name
+    } elseif { [regexp {^\s*time_unit\s*:\s*"?([^";\s]+)} $line -> unit] } {
+      dict set view unit $unit
+    } elseif { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+    } elseif { $pin != "" && [regexp {^\s*clock\s*:\s*true} $line] } {
+      dict lappend view clocks $pin
+    } elseif { $pin != "" && [regexp {^\s*timing\(\)} $line] } {
+      dict set view timed $pin 1
+      set sense ""
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*timing_sense\s*:\s*(\w+)} $line -> sense] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+    } elseif { [regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table] } {
+    } elseif { $type in {min_clock_tree_path max_clock_tree_path} && $sense == "positive_unate" &&
+               $table == "cell_rise" && [regexp {^\s*values\("([^"]+)"\)} $line -> value] } {
+      if { ![string is double -strict $value] } {
+        close $handle
+        fail "$library: $type of $pin is not one figure ($value)"
+      }
+      dict set view tree $pin $type $value
+    }
+  }
+  close $handle
+  return $view
+}
+
 # One scene for each timing view, named by its corner (vcq_ss.lib: ss)
 set corners {}
+set views [dict create]
 foreach library $libraries {
   if { ![regexp {_([a-z]+)\.lib$} [file tail $library] -> corner] } {
     fail "no corner in the name of $library"
   }
+  if { $corner in $corners } {
+    fail "two views of corner $corner"
+  }
+  set view [read_view $library]
+  if { [dict get $view name] == "" } {
+    fail "$library names no library"
+  }
+  if { [dict get $view unit] != "1ps" } {
+    fail "$library counts time in '[dict get $view unit]', 1ps expected"
+  }
+  if { [llength [dict get $view clocks]] == 0 } {
+    fail "$library has no clock pin"
+  }
   lappend corners $corner
+  dict set views $corner $view
+  read_liberty $library
 }
-define_corners {*}$corners
-foreach corner $corners library $libraries {
-  read_liberty -corner $corner $library
+foreach corner $corners {
+  define_scene $corner -liberty [dict get $views $corner name]
+}
+
+# The budgets count from the mean clock arrival at the copies' registers.
+# The views give only the earliest and the latest register, so the mean
+# is taken midway between them, as the block's constraints take each
+# register midway between its early and late arrival.
+foreach corner $corners {
+  set arrivals [dict create]
+  foreach clock [dict get $views $corner clocks] {
+    set tree [expr { [dict exists $views $corner tree $clock] ? [dict get $views $corner tree $clock] : {} }]
+    if { ![dict exists $tree min_clock_tree_path] || ![dict exists $tree max_clock_tree_path] } {
+      fail "the $corner view gives no rising min_clock_tree_path and max_clock_tree_path for $clock"
+    }
+    set earliest [dict get $tree min_clock_tree_path]
+    set latest [dict get $tree max_clock_tree_path]
+    set mean [expr { ($earliest + $latest) / 2.0 }]
+    dict set arrivals $clock $mean
+    puts [format "TOP %s %-8s mean arrival %6.1f ps, registers from %6.1f to %6.1f ps" \
+      [string toupper $corner] $clock $mean $earliest $latest]
+  }
+  dict set views $corner arrivals $arrivals
 }
 
 read_lef $platform(TECH_LEF)
@@ -84,9 +160,11 @@ foreach {name location orientation} $locations {
 # ------------------------------------------------------------------
 
 set errors 0
+set messages {}
 proc error_line { message } {
-  upvar errors errors
+  global errors messages
   puts "TOP $message"
+  lappend messages $message
   incr errors
 }
 
@@ -169,20 +247,25 @@ if { [llength $off_track] > 0 } {
 # Timing
 # ------------------------------------------------------------------
 
-read_sdc $sdc
+# The constraints are read again before each corner is timed, because
+# the budgets move with the insertion delay of that corner and an SDC
+# value holds in every scene. A mode for each corner would do the same,
+# but the installed OpenSTA applies set_load in the current mode only.
+proc read_constraints { corner } {
+  global sdc views
+  array unset ::views_arrival
+  array set ::views_arrival [dict get $views $corner arrivals]
+  if { [catch { read_sdc $sdc } message] } {
+    fail "[file tail $sdc] at corner $corner: $message"
+  }
+}
+
+read_constraints [lindex $corners 0]
 
 # Pins that have an arc in any of the views
 set timed_pins [dict create]
-foreach library $libraries {
-  set handle [open $library]
-  set pin ""
-  while { [gets $handle line] >= 0 } {
-    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-    } elseif { $pin != "" && [regexp {^\s*timing\(\)} $line] } {
-      dict set timed_pins $pin 1
-    }
-  }
-  close $handle
+foreach corner $corners {
+  set timed_pins [dict merge $timed_pins [dict get $views $corner timed]]
 }
 
 # Every pin of a copy that the views time must lie on a constrained
@@ -222,41 +305,69 @@ if { [llength $untimed] > 0 } {
   error_line "[llength $untimed] pins with arcs lie on no constrained path, for example [lrange $untimed 0 4]"
 }
 
-proc worst_slack { corner delay } {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-    set slack [get_property $path slack]
-    if { $worst == "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
+# ------------------------------------------------------------------
+# Slack by corner
+# ------------------------------------------------------------------
 
-# The link through both views, and the worst paths of each corner
 set report $out/top_timing.txt
-file delete $report
+set handle [open $report w]
+puts $handle "# Paths of the views test top, written by scripts/views/top.tcl"
+puts $handle "# LEF     $lef"
+puts $handle "# Liberty $libraries"
+close $handle
+
+# The worst paths must meet the specification's margins: no negative
+# setup slack, and 5 ps of hold slack, which flat timing at the top
+# needs.
+set margins {max setup 0.0 min hold 5.0}
+
 foreach corner $corners {
+  set name [string toupper $corner]
+  read_constraints $corner
+
+  # Link through both views
   foreach delay {max min} {
     set paths [find_timing_paths -through [get_pins u_west/iss_tag*] -to [get_pins u_east/ack_tag*] \
                  -path_delay $delay -scenes $corner]
     if { [llength $paths] == 0 || [[lindex $paths 0] is_unconstrained] } {
-      error_line "[string toupper $corner] no $delay path from u_west/iss_tag to u_east/ack_tag"
+      error_line "$name no $delay path from u_west/iss_tag to u_east/ack_tag"
       continue
     }
     set slack [get_property [lindex $paths 0] slack]
     puts [format "TOP %s %-5s link u_west/iss_tag to u_east/ack_tag, slack %8.1f ps" \
-      [string toupper $corner] [expr { $delay == "max" ? "setup" : "hold" }] $slack]
+      $name [expr { $delay == "max" ? "setup" : "hold" }] $slack]
     report_checks -through [get_pins u_west/iss_tag*] -to [get_pins u_east/ack_tag*] \
       -path_delay $delay -scenes $corner -format full_clock_expanded >> $report
+  }
+
+  # Worst path of every group
+  foreach {delay check margin} $margins {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+      if { ![$path is_unconstrained] && ($worst == "" || [get_property $path slack] < [get_property $worst slack]) } {
+        set worst $path
+      }
+    }
+    if { $worst == "" } {
+      error_line "$name no constrained $check path"
+      continue
+    }
+    set slack [get_property $worst slack]
+    set from [get_full_name [get_property $worst startpoint]]
+    set to [get_full_name [get_property $worst endpoint]]
+    puts [format "TOP %s %-5s worst slack %8.1f ps from %s to %s" $name $check $slack $from $to]
+    if { $slack < $margin } {
+      error_line [format "%s %s slack %.1f ps below %.1f ps from %s to %s" $name $check $slack $margin $from $to]
+    }
+    report_checks -to [get_property $worst endpoint] -path_delay $delay -scenes $corner \
+      -format full_clock_expanded >> $report
     report_checks -path_delay $delay -scenes $corner -group_path_count 5 >> $report
   }
-  puts [format "TOP %s worst setup slack %8.1f ps, worst hold slack %8.1f ps" [string toupper $corner] \
-    [worst_slack $corner max] [worst_slack $corner min]]
 }
 
 if { $errors > 0 } {
-  fail "$errors errors, see above and $report"
+  set more [expr { $errors > 1 ? " (and [expr { $errors - 1 }] more)" : "" }]
+  fail "[lindex $messages 0]$more, see above and $report"
 }
-puts "TOP PASS two copies on track, [llength $corners] corners timed from the views"
+puts "TOP PASS two copies on track, [llength $corners] corners timed from the views at the specification's budgets"
 exit 0

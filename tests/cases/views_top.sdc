@@ -23,20 +23,24 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------
 # Port budgets of the specification
 # ------------------------------------------------------------------
-# The external delays count from the top's clock pin, not from the
-# copies' mean clock arrival as the specification's budgets do, so hold
-# at these ports reads about one insertion delay short. The check
-# judges that every port is timed, not its slack.
+# The specification counts every external delay from the mean clock
+# arrival at the block's registers, while the views count their arcs
+# from the copies' clock pins, which the top's clocks reach at 0 ps.
+# Each delay is therefore moved by the mean arrival of its clock at the
+# corner being read, in ps, which the check script takes from that
+# corner's timing view and sets in views_arrival before it reads this
+# file.
 proc budget { clock external patterns } {
+  set arrival $::views_arrival($clock)
   set inputs  [get_ports -quiet -filter "direction == input"  $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if { [llength $inputs] > 0 } {
-    set_input_delay -clock $clock -max $external $inputs
-    set_input_delay -clock $clock -min 0         $inputs
+    set_input_delay  -clock $clock -max [expr { $arrival + $external }] $inputs
+    set_input_delay  -clock $clock -min $arrival                        $inputs
   }
   if { [llength $outputs] > 0 } {
-    set_output_delay -clock $clock -max $external $outputs
-    set_output_delay -clock $clock -min 0         $outputs
+    set_output_delay -clock $clock -max [expr { $external - $arrival }] $outputs
+    set_output_delay -clock $clock -min [expr { -$arrival }]            $outputs
   }
 }
 
@@ -61,14 +65,17 @@ set_multicycle_path 7 -hold  -end   -to   $scan_outputs
 # ------------------------------------------------------------------
 # Asynchronous pins
 # ------------------------------------------------------------------
+# The block bounds these pins with clock latency ignored, but the
+# views' arcs already hold the copies' internal clock latency. The zero
+# delays of the block therefore count from the mean arrival here too.
 set asynchronous [get_ports {bist_start core_rst_n mgmt_rst_n}]
-set_input_delay 0 -clock core_clk [get_ports {bist_start core_rst_n}]
-set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
+set_input_delay $::views_arrival(core_clk) -clock core_clk [get_ports {bist_start core_rst_n}]
+set_input_delay $::views_arrival(mgmt_clk) -clock mgmt_clk [get_ports mgmt_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
 set memory_test_status [get_ports {west_bist_done west_bist_fail east_bist_done east_bist_fail}]
-set_output_delay 0 -clock core_clk $memory_test_status
+set_output_delay [expr { -$::views_arrival(core_clk) }] -clock core_clk $memory_test_status
 set_max_delay 1250 -ignore_clock_latency -to $memory_test_status
 
 # ------------------------------------------------------------------
