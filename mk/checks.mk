@@ -16,9 +16,10 @@ CHECKS_SYNTH = $(firstword $(wildcard $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/
 CHECKS_FAULTS = fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
 
 .PHONY: checks check-models check-vt check-xprop check-bist check-scan check-scan-ports \
-        check-clock check-sram check-scripts-fail
+        check-clock check-sram check-spares check-scripts-fail
 
-CHECKS := check-vt check-xprop check-bist check-scan check-scan-ports check-clock check-sram
+CHECKS := check-vt check-xprop check-bist check-scan check-scan-ports check-clock check-sram \
+          $(if $(LAYOUT_TAG),check-spares)
 
 checks: $(CHECKS)
 
@@ -87,6 +88,17 @@ check-sram:
 	  $(CHECKS_BIN)/openroad_check.sh SRAM \
 	  $(CHECKS_WORK)/sram/$(basename $(notdir $(DB)))/sram_SS.log $(CHECKS_BIN)/sram_slack.tcl
 
+# Spare clusters, and the revision on the ties against the RTL's.
+# SPARES_USED lists the spares that a metal-only change put to use.
+CHECKS_REVISION := rtl/vcq_revision_pkg.sv
+SPARES_USED     ?=
+
+check-spares: DB ?= $(CHECKS_DB)
+check-spares:
+	CHECK_DB=$(DB) CHECK_REVISION_PKG=$(CHECKS_REVISION) CHECK_SPARES_USED='$(SPARES_USED)' \
+	  $(CHECKS_BIN)/openroad_check.sh SPARES \
+	  $(CHECKS_WORK)/spares/$(basename $(notdir $(DB))).log $(CHECKS_BIN)/spares.tcl
+
 # ------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------
@@ -127,6 +139,11 @@ check-scripts-fail: $(CHECKS_MODELS)/cells.v
 	$(CHECKS_EXPECT) 'SCANPORTS FAIL chain 3: scan_in also reaches' \
 	  env CHECK_DB=$(CHECKS_FAIL)/scan_port.odb CHECK_LIB=$(CHECKS_SEQ_LIB) \
 	  $(CHECKS_BIN)/openroad_check.sh SCANPORTS $(CHECKS_FAIL)/scan_port_check.log $(CHECKS_BIN)/scan_ports.tcl
+	$(if $(LAYOUT_TAG),sed "s/METAL_REVISION = 8'h\(..\)/METAL_REVISION = 8'h5A/" $(CHECKS_REVISION) \
+	  > $(CHECKS_FAIL)/revision_pkg.sv)
+	$(if $(LAYOUT_TAG),$(CHECKS_EXPECT) 'SPARES FAIL .* revision 0x.... is not the RTL' \
+	  env CHECK_DB=$(DB) CHECK_REVISION_PKG=$(CHECKS_FAIL)/revision_pkg.sv \
+	  $(CHECKS_BIN)/openroad_check.sh SPARES $(CHECKS_FAIL)/spares.log $(CHECKS_BIN)/spares.tcl)
 
 # ------------------------------------------------------------------
 # Test record

@@ -963,6 +963,7 @@ module vcq_tb;
   // Registers as a core reset leaves them
   task automatic check_reset_values();
     reg_check(REG_ID);
+    reg_check(REG_REVISION);
     reg_check(REG_CTRL);
     reg_check(REG_BIST);
     reg_check(REG_ECC_COUNT);
@@ -990,6 +991,7 @@ module vcq_tb;
     check_reset_values();
     configure(queues);
     register_write(REG_CTRL, 32'd1);
+    reg_check(REG_REVISION);
   endtask
 
   // ================================================================
@@ -1856,6 +1858,7 @@ module vcq_tb;
     fetch.push(0, make_command(0));
     wait_cycles(40);
     reg_check(REG_CTRL);
+    reg_check(REG_REVISION);
     in_ready_must_be_low = 1'b0;
     register_write(REG_CTRL, 32'd1);
     wait_until_accepted(0);
@@ -1945,8 +1948,8 @@ module vcq_tb;
     reg_check(REG_ID);
     register_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_check(REG_STATUS);
-    register_write(14'h0018, 32'hFFFF_FFFF);
-    reg_check(14'h0018);
+    register_write(REG_REVISION, 32'hFFFF_FFFF);
+    reg_check(REG_REVISION);
     reg_check(14'h001C);
     reg_check(14'h0030);
     reg_check(14'h0100);

@@ -186,13 +186,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # Coverage
 # ------------------------------------------------------------------
 
-# Only the reset synchronizers (DFFASRHQN) may stay plain flops
+# Only the reset synchronizers (DFFASRHQN) may stay plain flops. Spare
+# flops (spare_*) stay off the chains: a metal-only change links one in
+# when it puts it to use.
 set scan_flops 0
+set spare_flops 0
 set off_chain {}
+set spare_on_chain {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [role $master] == "flop" } {
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+      if { [dict exists $on_chain [$inst getName]] } {
+        lappend spare_on_chain [$inst getName]
+      }
+      continue
+    }
     incr scan_flops
     if { ![dict exists $on_chain [$inst getName]] } {
       lappend off_chain [$inst getName]
@@ -201,12 +212,16 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-emit $table "scan flops $scan_flops, on chains $total"
+emit $table "scan flops $scan_flops, on chains $total, spare flops off the chains $spare_flops"
 close $table
 close $memory
 
 if { [llength $plain] > 0 } {
   puts "CHAINS FAIL [llength $plain] flops have no scan twin, for example [lrange $plain 0 4]"
+  incr errors
+}
+if { [llength $spare_on_chain] > 0 } {
+  puts "CHAINS FAIL [llength $spare_on_chain] spare flops are on a chain, for example [lrange $spare_on_chain 0 4]"
   incr errors
 }
 if { $errors == 0 && [llength $off_chain] > 0 } {
@@ -218,5 +233,5 @@ if { $errors > 0 } {
 }
 
 write_verilog $out/netlist.v
-puts "CHAINS PASS $scan_flops scan flops traced on $chain_count chains, table in $out/chains.txt"
+puts "CHAINS PASS $scan_flops scan flops traced on $chain_count chains ($spare_flops spare flops off the chains), table in $out/chains.txt"
 exit 0
