@@ -98,6 +98,8 @@ if { [dict size $tie_of_bit] != $vcq::revision_bits } {
 
 set revision 0
 set revision_pairs {}
+set pairs_x 0
+set pairs_y 0
 for { set bit 0 } { $bit < $vcq::revision_bits } { incr bit } {
   set keep [dict get $tie_of_bit $bit]
   set level [expr { [string match TIEHI* [[$keep getMaster] getName]] ? 1 : 0 }]
@@ -124,10 +126,8 @@ for { set bit 0 } { $bit < $vcq::revision_bits } { incr bit } {
   # The spare tie of the other level, beside the one in use
   set other [expr { $level ? $vcq::tie_low : $vcq::tie_high }]
   set spare [new_inst "spare_revision_tie_$bit" $other]
-  set x [expr { $x / [llength $loads] }]
-  set y [expr { $y / [llength $loads] }]
-  place_at $keep $x $y
-  place_at $spare [expr { $x + [[$keep getMaster] getWidth] }] $y
+  incr pairs_x [expr { $x / [llength $loads] }]
+  incr pairs_y [expr { $y / [llength $loads] }]
   $keep setDoNotTouch 1
   $spare setDoNotTouch 1
   lappend revision_pairs [list $bit $keep $spare]
@@ -232,13 +232,43 @@ for { set row 0 } { 1 } { incr row } {
 source $::env(FLOW_TCL)/supply.tcl
 detailed_placement
 
-# The spare tie of each revision bit goes to the site on the right of
-# the tie in use, and the placer moves whatever stood there.
+# The revision pairs stand in a column of rows, one pair a row, at the
+# mean place of their loads in the read multiplexer. Each tie in use
+# has its spare of the other level on the site to its right, so no two
+# pairs can overlap, and the placer moves whatever stood there.
+set centre_x [expr { $pairs_x / $vcq::revision_bits }]
+set centre_y [expr { $pairs_y / $vcq::revision_bits }]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] <= $centre_x && $centre_x + [vcq::dbu 2.0] < [$box xMax] } {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+if { [llength $rows] < $vcq::revision_bits } {
+  utl::error FLW 940 "Only [llength $rows] rows pass the revision ties' place"
+}
+set first 0
+foreach entry $rows {
+  if { [lindex $entry 0] > $centre_y } {
+    break
+  }
+  incr first
+}
+set first [expr { min(max(0, $first - $vcq::revision_bits / 2), [llength $rows] - $vcq::revision_bits) }]
 foreach pair $revision_pairs {
   lassign $pair bit keep spare
-  set box [$keep getBBox]
-  $spare setOrient [$keep getOrient]
-  $spare setLocation [$box xMax] [$box yMin]
+  set row [lindex $rows [expr { $first + $bit }] 1]
+  set site [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set x [expr { $row_x + (($centre_x - $row_x) / $site) * $site }]
+  set y [lindex [$row getOrigin] 1]
+  foreach inst [list $keep $spare] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    incr x [[$inst getMaster] getWidth]
+  }
 }
 foreach inst [$block getInsts] {
   if { [string match spare_* [$inst getName]] ||

@@ -140,6 +140,20 @@ foreach item $items {
 }
 puts [format "CLOCK flop latency min %.1f, mean %.1f, max %.1f ps" $flop_min $flop_mean $flop_max]
 
+# Spare flops are sinks of the tree too, and are counted above
+set spare_latency {}
+foreach pin $flop_pins latency $flop_latency {
+  if { [string match spare_* [get_full_name $pin]] } {
+    lappend spare_latency $latency
+  }
+}
+if { [llength $spare_latency] > 0 } {
+  puts [format "CLOCK spare flops %d, latency min %.1f, max %.1f ps" [llength $spare_latency] \
+    [tcl::mathfunc::min {*}$spare_latency] [tcl::mathfunc::max {*}$spare_latency]]
+} else {
+  puts "CLOCK spare flops 0"
+}
+
 # Each macro pin must lie inside the insertion limit and within the skew
 # limit of every flop.
 set window_low [expr { $flop_max - $skew_limit }]
