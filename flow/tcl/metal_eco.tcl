@@ -76,11 +76,21 @@ namespace eval metal {
     }
   }
 
+  # Spare gates and ties are dont_touch, which also bars their pins
+  # from a new net, so the mark is lifted for each edit
+  proc held { iterm script } {
+    set inst [$iterm getInst]
+    set mark [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    uplevel 1 $script
+    $inst setDoNotTouch $mark
+  }
+
   proc disconnect { name pin } {
     variable edits
     set iterm [iterm_of $name $pin]
     note [$iterm getNet]
-    $iterm disconnect
+    held $iterm { $iterm disconnect }
     puts "metal  disconnect $name/$pin"
     incr edits
   }
@@ -90,14 +100,16 @@ namespace eval metal {
     set block [ord::get_db_block]
     set iterm [iterm_of $name $pin]
     note [$iterm getNet]
-    if { [$iterm getNet] != "NULL" } {
-      $iterm disconnect
-    }
     set net [$block findNet $net_name]
     if { $net == "NULL" } {
       set net [odb::dbNet_create $block $net_name]
     }
-    $iterm connect $net
+    held $iterm {
+      if { [$iterm getNet] != "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
     note $net
     puts "metal  connect $name/$pin to $net_name"
     incr edits
