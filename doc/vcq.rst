@@ -360,6 +360,17 @@ which their syncs became complete. An acknowledgement of a tag that is not
 outstanding is ignored and counted in ``STRAY_ACK``. The exact rules at the
 ports are given in the VCQ block interface, section 5.4.
 
+The completion address is the guest's own command bits 127:64, and it goes
+to the fabric unchanged, with neither the owner's VMID nor the queue number
+beside it on the north edge. A guest can therefore aim a 32-bit completion
+write at any address that the fabric lets the IOMMU write. The north edge
+is fixed by the requirements, so the block cannot confine these writes
+itself. The chip must confine them, for example by a fabric window that
+accepts the VCQ's completion writes only inside each guest's own
+completion area, or by translating them as the guest's own DMA. The
+testbench does not show the risk, since its fabric model accepts every
+address and checks only the value and the order of each completion.
+
 This ordering is the main protocol of the block, and it is model-checked
 before the tracker's RTL is written. The models, what they check, what
 they leave out and the decisions they forced are described in Annex A.
@@ -852,6 +863,87 @@ therefore keeps at least 5 ps of slack at SS and FF on extracted wires.
 The flow repairs hold at both corners with 15 ps of margin, since the step
 from estimated to extracted wires cost up to 7.5 ps at FF (run r15).
 
+8.7 Spare cells
+===============
+
+The layout carries spare cells, so that a logic fix after tape-out costs
+a few metal masks. They are placed in 48 clusters of 11 cells, 528 spare
+cells in all, which is 1.0% of the logic cells. The mix is taken from the
+logic that a late fix most often touches: the control of the intake and
+the queue state, the arbiter, the sync tracker and the register port. It
+is listed below.
+
+=========  ==================  =====  ==========================================
+Role       Cell                Count  Use
+=========  ==================  =====  ==========================================
+inv        INVx2, LVT          1      Inversion, a delay for a hold fix
+buf        BUFx2, LVT          1      Buffering, a delay for a hold fix
+nand2      NAND2x1, LVT        1      Enable and qualifier terms
+nor2       NOR2x1, LVT         1      Enable and qualifier terms
+aoi21      AOI21x1, LVT        1      Set and clear terms of a state bit
+oai21      OAI21x1, LVT        1      Set and clear terms of a state bit
+aoi22      AOI22x1, LVT        1      Two-way select, inverted
+xor2       XOR2x1, LVT         1      Parity and compare terms
+mux        AO22x1, LVT         1      Two-way select (ASAP7 has no MUX2)
+ff0, ff1   SDFHx1, LVT         2      State bit or pipeline stage
+tie        TIELOx1, LVT        1      Holds every input of the cluster low
+=========  ==================  =====  ==========================================
+
+The gates are LVT, the flavor of the logic, and of the smallest drive that
+the flow uses, so that a spare on a path of the IS or AR stage is as fast
+as the cells around it. A slower flavor cannot be given to a spare later
+without changing its implant layers, so none is used.
+
+The clusters stand on a lattice of 17.955 um by 21.0 um. Its columns are
+the centre lines of the channels between macro pairs and of the pairs
+themselves, and its rows start 11 um from the south edge of the die. A
+lattice point within 6 um of a macro is left out, so that the 19 um
+channels between pairs each hold a column of clusters on their centre
+line, with at least 6 um kept free on both sides for the macros' pin
+escapes and hold buffers. The first and last columns stand 9.6 um from the
+core's west and east edges, and no cluster comes within 8 um of a core
+edge, where the pins stand. The lattice is regular over the dense centre
+too. A cluster takes about 7 um2 there, under 2% of the 18 x 21 um of
+cells that it serves, so it moves the centre's utilization by less than
+the placement density's own scatter. Every register then has a cluster
+within 18.0 um, against the aim of 25 um.
+
+Every input of a spare, the flops' D, SI and SE included, is tied low
+through its cluster's tie cell, and never to the rail. Outputs stay
+unconnected. The spare flops are sinks of the core clock's tree from the
+start, on its ungated trunk, so a metal-only change needs no new clock
+wire to use one, and the clock check counts them with the other sinks. A
+flop that a change puts to use joins a scan chain by metal alone: its SI
+is taken from the QN of the chain's flop before it, its QN goes to the SI
+of the flop after it, and its SE moves from the tie to ``scan_en``. The
+chain then grows by one flop, which the 2% balance allows. Spares stay out
+of the 24 scan chains until then.
+
+Spares are inserted at the end of global placement, after the chains are
+stitched, and are named ``spare_cNN_ROLE``. They are then fixed in place
+(FIRM), and the gates and ties are marked dont_touch, so placement, repair,
+resizing, the ECO round and the Vt swap leave them as they are. The flops
+carry no dont_touch, because the tree builder refuses a sink with it.
+
+8.8 Metal revision
+==================
+
+The ``REVISION`` register (VCQ block interface, section 6.2) reads the
+metal revision in bits 7:0 and an ECO field in bits 15:8. Each of its 16
+bits is a net from one tie cell to the read multiplexer. The RTL
+instantiates the tie cells (``vcq_revision``), so that synthesis cannot
+fold the value into the multiplexer, and takes the value from the
+package parameters ``METAL_REVISION`` and ``ECO_FIELD``, which the testbench
+reads too. The floorplan keeps the 16 tie cells from the tie repair, and
+the layout places a spare tie of the other level (``spare_revision_tie_N``)
+abutting each of them in the same row.
+
+A bit is changed by moving its net from one tie's output to the other's.
+Both cells, and their M1 pins, are already in place, so the change is on
+the routing layers alone: V1 and M2 to M7 for the signal, of which the
+router uses as few as it can. Every layer below V1, M1 with it, stays as
+it is, and so do M8 and M9, which carry only the supply.
+
 ================
 9 Implementation
 ================
@@ -920,7 +1012,30 @@ Die                                    203.580 x 129.060 um
 =====================================  ===========================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded here with it.
+test, and is recorded here with it. The one change since the freeze is the
+``REVISION`` register and its tie cells (section 8.8), for release 1.2. Its
+reason is that a metal-only change must be visible from software.
+
+9.2 Metal-only changes
+======================
+
+A logic fix after tape-out is made on the routed database of the release,
+in a flow variant of its own, by a scripted stage (``make metal-eco``)
+that reads a list of pin edits. The procedure is as follows.
+
+#. The fix is written into the RTL of the new revision, with
+   ``METAL_REVISION`` one higher, and synthesized, so that equivalence has
+   a netlist of that revision.
+#. The edits connect the pins of spare cells and revision ties to the
+   nets of the fix, and take the used pins off their tie nets. No cell is
+   added, removed, moved or resized.
+#. The wires of every touched net are removed, and the nets are routed
+   again from an incremental global route and a detailed route. The stage
+   checks that the cells, fill and taps are the same as before.
+#. The final report and the GDS are made from the changed database.
+#. Sign-off runs in a configuration of its own, whose frozen section
+   starts from the release's routed database and keeps the base layers,
+   the pins, their order and the outline.
 
 ==========
 10 Budgets

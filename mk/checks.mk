@@ -157,3 +157,15 @@ records:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "records: give RUN=... and COMMIT=..."; exit 1; }
 	python3 scripts/test_records.py --checks $(CHECKS_WORK) --name 6_final \
 	  --run $(RUN) --commit $(COMMIT) --out runs/$(RUN)_tests.rst
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+# Scan hops with no cell between two registers, and how many of them
+# join two clock-gate subtrees (the fast corner's closest hold paths)
+.PHONY: scan-hops
+scan-hops: DB ?= $(CHECKS_DB)
+scan-hops:
+	HOPS_DB=$(DB) openroad -no_init -no_splash -exit scripts/reports/scan_hops.tcl > $(CHECKS_WORK)/scan_hops.log 2>&1
+	grep '^HOPS ' $(CHECKS_WORK)/scan_hops.log

@@ -29,3 +29,4 @@ r23_eco,ECO round with old guides beside new ones (r20 base),-47.8,-2706.7,-19.7
 r24_eco,ECO round with gate-buffer twins in place (r20 base),-49.3,-4644.6,-12.2,0,0 router markers,13766
 r25_eco,second ECO round on r24 (outside sign-off),-43.2,-1860.6,-32.0,0,0 router markers,13780
 r26_vt,Vt swap on the ECO round of r24 (no new route),4.3,0.0,5.3,0,0 router markers,13766
+r27_spare,spare-cell layout: ECO round and Vt swap (not signed off),3.1,0.0,-9.7,0,0 router markers,-

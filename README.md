@@ -49,6 +49,29 @@ cells, the macros at their Liberty area), 7,212.0 um2 of cells after the
 scan swap, a core of 199.260 x 124.740 um at 51.99% and a die of
 203.580 x 129.060 um (run r12).
 
+## Release 1.2 in progress
+
+Release 1.2 adds spare cells, a `REVISION` register whose bits are tie
+cells with spare ties of the other level beside them, and a scripted
+metal-only change (the VCQ block specification, sections 8.7, 8.8 and
+9.2). It is built as the flow variant `spare` (`make vt
+FLOW_VARIANT=spare`) and is not signed off yet:
+
+- Run r27 (runs/r27_spare.rst): 48 clusters, 528 spare cells (1.01% of
+  the logic cells), every register within 18.0 um of a cluster; setup at
+  SS +3.1 ps after the Vt swap, but hold at FF -9.7 ps, with seven paths
+  under the 5 ps margin. The worst is a scan hop from the ungated tree
+  into a gated subtree whose clock comes 64 ps later.
+- The rehearsal of a metal-only change (`make rehearsal`,
+  flow/eco/rehearsal.patch and flow/eco/rehearsal.tcl) stopped in
+  detailed routing with DRT-1231 on a net it did not touch.
+- No whole sign-off, views or integration notes of 1.2 exist yet.
+
+The RTL on main already carries the `REVISION` register, so `make
+signoff` of the default variant `base` no longer rebuilds release 1.1.
+Release 1.1 is rebuilt from its commit: `git checkout 9d32b7c` and
+`make signoff`. The figures below are those of 1.1.
+
 ## Targets and results
 
 The table lists each target of the specification against the figure of
@@ -123,6 +146,9 @@ signed off.
 | `make vt` | The Vt swap on the first ECO round's routed database, in a flow variant of its own; sign-off reads its database |
 | `make eco2-place`, `make eco2` | A second ECO round on the first round's routed database, outside sign-off (run r25 made the clock worse) |
 | `make views`, `make check-views` | The hand-off views and their checks |
+| `make vt FLOW_VARIANT=spare` | The spare-cell layout of release 1.2, through its ECO round and Vt swap |
+| `make metal-eco`, `make rehearsal` | The metal-only change on the spare layout's routed database, and its sign-off (`signoff/vcq_rehearsal.toml`) |
+| `make check-spares`, `make scan-hops` | The spare clusters and revision ties against the RTL; direct scan hops between clock-gate subtrees |
 | `make records RUN=... COMMIT=...` | The test record of the memory test and scan shift from the last `make signoff` |
 | `make model` | The Murphi models (outside CI) |
 
