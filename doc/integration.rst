@@ -95,7 +95,10 @@ arrival at the block's registers. The chip's root must therefore reach the
 ``core_clk`` pin of each instance earlier than the registers of its
 neighbours by the block's insertion delay. The delay differs between
 corners, so the tree is balanced at each of them against the figures
-below, from the sign-off of run r26 on extracted wires.
+below, from the sign-off of run r26 on extracted wires. They count from the
+clock port with the specification's BUFx2 driving it, as the block's
+constraints do; the Liberty views are written without that driving cell,
+so their clock tree figures read about 50 ps lower at SS.
 
 ======  ==============  ====================================
 Corner  Conditions      Mean ``core_clk`` arrival at registers
@@ -535,6 +538,19 @@ it.
        ECO round repairs hold with 12 ps of margin on estimated wires, and
        the Vt swap after it with 5 ps on extracted wires.
      - Sign-off timing at SS and FF: run r26 passes (section 2.3).
+
+   * - Completion writes aimed by a guest: a sync's 64-bit completion
+       address is the guest's own command field and leaves on
+       ``cpl_addr`` unchanged, with neither VMID nor queue number beside
+       it, so a guest can aim a 32-bit write at any address that the
+       fabric lets the IOMMU write
+     - The north edge is fixed, so the block cannot confine the writes.
+       The chip must, for example by a fabric window that accepts the
+       VCQ's completion writes only inside each guest's completion area,
+       or by translating them as that guest's DMA.
+     - Not shown by the testbench, whose fabric model accepts every
+       address. The VCQ block specification, section 5, states the
+       risk.
 
 10 Hand-off views
 =================
