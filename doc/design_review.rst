@@ -31,8 +31,9 @@ Testbench runs are named by their plusargs.
        count moved only in BW. Four of them overwrite live entries or are
        lost, and a queue near its limit overshoots it the same way.
      - High
-     - Entry reserved at acceptance and credit charged in IN, both released
-       at IS or on a drop or reject.
+     - Entry and credit reserved together as the command leaves IN, one
+       cycle after acceptance, against counts of every command past IN, and
+       both released at IS or on a drop or reject.
      - ``+test=buffer``
    * - DR-2
      - ``in_ready`` depended on ``in_queue`` in the same cycle. The path has

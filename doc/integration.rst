@@ -322,8 +322,11 @@ of the VCQ block interface, section 4.1. It stops the fetch engine for that
 queue, waits until ``QSTAT[q].OCCUPANCY`` reads zero, rewinds the fetch
 engine to the command after the one recorded in ``ERR_INDEX`` (or to that
 command once corrected), writes ``QINDEX[q]`` and then clears ``STOP``.
-The occupancy counts only commands that the VCQ has accepted. The fetch
-engine must therefore also have presented or discarded every command of the
+The occupancy counts the commands of the queue that the VCQ has accepted
+and not yet moved into the issue register or its skid, handed to the
+tracker, dropped or rejected. It never counts a command that the fetch
+engine still holds. The fetch engine must therefore also have presented or
+discarded every command of the
 queue that it fetched before it was stopped, because a command that arrives
 after ``STOP`` is cleared would run ahead of the rewound ones, and a sync
 among them could complete before the dropped commands have been issued.

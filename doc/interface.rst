@@ -84,8 +84,9 @@ Bits           Field       Contents
 127:64         ``ADDR``    Address or range operand, issued unchanged
 =============  ==========  ====================================================
 
-A sync uses bits 63:32 as its completion data (``DATA``) and bits 127:64 as
-its 64-bit completion address. A sync is never issued at the east edge.
+A sync uses bits 63:32 as its completion data (``DATA``), as the guest
+wrote them and without the VMID force, and bits 127:64 as its 64-bit
+completion address. A sync is never issued at the east edge.
 
 The accepted opcodes are listed below. Any other opcode is rejected.
 
@@ -163,6 +164,11 @@ bit's column corrects that bit, and one of weight 1 is an error in a check
 bit; both count as corrected and increment ``ECC_COUNT``. Any other
 non-zero syndrome is uncorrectable and rejects the command.
 
+Only the lookups of commands count, and a table read through the registers
+never does. A command that is rejected for its owner record, its opcode or
+its window is not looked up. A command of a stopped queue is looked up, and
+its correction counts.
+
 4 Errors and stopped queues
 ===========================
 
@@ -205,7 +211,7 @@ queue in this order:
 1. Stop the fetch engine from fetching the queue, and wait until it holds
    no fetched command of the queue.
 2. Wait until ``QSTAT[q].OCCUPANCY`` reads zero, so no command of the queue
-   is left in the VCQ.
+   is left ahead of the issue register.
 3. Read the progress record. ``ERR_INDEX`` is the index of the rejected
    command. Correct or skip that command and set the fetch engine's read
    pointer to the next command to be fetched.
@@ -276,14 +282,19 @@ entries while its head stays eligible. Nothing else about the order between
 queues is specified.
 
 A head is eligible unless it is a sync and the queue's previous sync is
-still pending. A popped entry goes to the issue register. A command
-allocates a free tag, any of the 32, and is offered on ``iss_*``. A sync
-is handed to the tracker instead and takes the issue slot of that cycle.
-The issue register has a one-entry skid, so that ``iss_ready`` does not
-reach the arbiter. A command's tag is allocated, and is outstanding, from
-the cycle in which it enters either of them. Without a free tag, or while
-the issue register and its skid both hold commands that the invalidation
-pipeline has not taken, no entry is popped.
+still pending. A popped entry enters the IS stage. From there a command
+allocates the lowest-numbered free tag, moves into the issue register and
+is offered on ``iss_*``. A sync is handed to the tracker instead and takes
+the issue slot of that cycle. The issue register has a one-entry skid, so
+that ``iss_ready`` does not reach the arbiter. A command's tag is
+allocated, and is outstanding, from the cycle in which it enters either of
+them.
+
+AR pops one entry whenever IS is empty or its entry moves on at that edge.
+Without a free tag, or while the issue register and its skid both hold
+commands that the invalidation pipeline has not taken, a popped command
+waits in IS and no further entry is popped. A popped sync is handed to the
+tracker even then.
 
 Without contention, a command accepted at the rising edge that ends cycle
 0 is offered with ``iss_valid`` high from the edge that ends cycle 7, and
@@ -333,6 +344,9 @@ Register access during a management reset             Dropped; the core lowers i
 Memory test start during traffic                      The unit quiesces first (section 7); no accepted command is lost
 Table access during a memory test                     Held without acknowledge until the test has ended
 Reject and ``QCFG`` write, same queue and cycle       The queue is stopped; the write's other fields take effect
+``QINDEX`` write and a command of that queue in BW    The written value stands
+``bist_start`` rise and ``CTRL`` start, same cycle    One memory test
+Counter clear and increment, same edge                ``ECC_COUNT`` or ``STRAY_ACK`` reads 1
 Two completions ready in one cycle                    Order in which they became complete; one leaves per cycle
 ====================================================  ======================================================================
 
@@ -390,13 +404,19 @@ change. ``ECO`` reads zero until a metal-only change gives one of its bits a
 status of its own, which that change's notes then define. In the first
 layout every bit of both fields is set by a tie cell.
 
-``CTRL.EN`` resets to 0 and is cleared by every memory test start.
+Bits that no field names read zero and ignore writes.
+
+``CTRL.EN`` resets to 0 and is cleared by every memory test start and by
+every write of 1 to ``CTRL`` bit 1.
 ``QCFG`` resets to ``CREDIT`` 16, ``WEIGHT`` 1 and ``STOP`` clear. A
 ``CREDIT`` below 8 is stored as 8 and above 128 as 128, and a ``WEIGHT`` of
 0 as 1. A ``QCFG`` write changes ``CREDIT``, ``WEIGHT`` and ``STOP`` at one
 ``core_clk`` edge, and the intake and the ``in_full`` flags see the new
 values from the following edge. ``QINDEX[q]`` counts every command of queue ``q`` that reaches the
-rewrite stage, whether issued, dropped or rejected. ``STATUS.IDLE`` is set
+rewrite stage, whether issued, dropped or rejected. ``QSTAT[q].OCCUPANCY``
+is the number of accepted commands of ``q`` that have not yet moved into
+the issue register or its skid, been handed to the tracker, dropped or
+rejected. ``STATUS.IDLE`` is set
 when no command is in the pipeline or the buffer, no tag is outstanding and
 no sync is pending.
 
@@ -412,17 +432,18 @@ entry in ``TBL_LO`` and ``TBL_HI``.
 =====  ==============  =======  =========================================================
 SEL    Table           Index    Data
 =====  ==============  =======  =========================================================
-0      vSID map        0-2047   ``TBL_LO`` 25:0 entry data; check bits 31:26
-1      vASID map       0-1023   ``TBL_LO`` 25:0 entry data; check bits 31:26
+0      vSID map        0-2047   ``TBL_LO`` 25:0 entry data, 31:26 check bits; ``TBL_HI`` zero
+1      vASID map       0-1023   ``TBL_LO`` 25:0 entry data, 31:26 check bits; ``TBL_HI`` zero
 2      Owner records   0-63     ``TBL_LO`` and ``TBL_HI`` as in section 3.1
 3      Progress        0-63     ``TBL_LO`` 3:0 ERR_CODE, 31:16 ERR_INDEX; ``TBL_HI`` zero
 =====  ==============  =======  =========================================================
 
 A map write without ``RAW`` stores ``TBL_LO`` bits 25:0 with computed check
 bits, and a map read without ``RAW`` returns the corrected data with the
-check bits read as zero. With ``RAW`` the full 32-bit word is written or
-returned as stored, which is how a test plants a single- or double-bit
-error.
+check bits read as zero. An uncorrectable entry is then returned as its
+stored data bits. With ``RAW`` the full 32-bit word is written or returned
+as stored, which is how a test plants a single- or double-bit error. A
+write with SEL 3 stores ``ERR_CODE`` and ``ERR_INDEX`` from ``TBL_LO``.
 
 Each table access takes one slot of the command pipeline. ``in_ready`` is
 low for one cycle, and the slot passes the stages like a command, so it is
@@ -471,9 +492,10 @@ with 1.
 two-stage synchronizer clocked by ``mgmt_clk``, followed by two more
 ``mgmt_clk`` flops as in section 7.1, the last of which gates ``reg_ack``
 and drives the synchronous resets of the management side. It clears only the
-management side of the register port: the request level falls, the core
-finishes an access that it has begun, lowers its acknowledge, and goes on
-with the command flow untouched. ``reg_ack`` is low during the reset and
+management side of the register port. The request level falls, and the
+core drops a table access that a memory test holds, finishes any other
+access that it has taken, lowers its acknowledge, and goes on with the
+command flow untouched. ``reg_ack`` is low during the reset and
 until the next access.
 
 7.3 Register port across one-sided resets
@@ -503,9 +525,17 @@ table below, and bit 31 is set once the test has ended. ``bist_done``
 follows ``BIST.DONE`` and ``bist_fail`` is high when done with any fail
 bit set. Both clear at the next start. After a test, ``in_ready`` stays low
 until the hypervisor has rewritten the maps and records and set
-``CTRL.EN``. A test leaves ``QCFG``, ``QINDEX`` and the stop flags as they
-were, and zeroes the progress records, so the hypervisor reads the
-``ERR_INDEX`` of a stopped queue before it starts a test.
+``CTRL.EN``. A test leaves ``QCFG``, ``QINDEX``, the stop flags,
+``ECC_COUNT`` and ``STRAY_ACK`` as they were, and zeroes the progress
+records, so the hypervisor reads the ``ERR_INDEX`` of a stopped queue
+before it starts a test.
+
+``STATUS.INIT_DONE`` stays set through a test. ``STATUS.BIST_BUSY`` and
+``CTRL`` bit 1 read 1 from the start, through the quiesce, until the test
+has ended. A start from ``CTRL`` or from ``bist_start`` while a test runs is
+ignored, and a ``bist_start`` level that is already high when the core
+reset ends starts no test. A write of ``CTRL.EN`` during a test takes
+effect, and ingress opens when the test ends.
 
 ==========  ==========================  ===========
 Bits        Macros                      Controller

@@ -177,7 +177,9 @@ a stall are listed below.
   next cycle.
 * A table access through the register port takes one lookup slot, and
   ``in_ready`` is low for that cycle only.
-* ``iss_ready`` is low or no tag is free, so AR pops nothing.
+* ``iss_ready`` has left the issue register and its skid full, or no tag
+  is free. A command popped into IS then waits there and AR pops nothing
+  more, while a sync popped into IS is still handed to the tracker.
 * The unit is in reset, in its memory initialization or in a memory test,
   or ``CTRL.EN`` is clear.
 
@@ -199,17 +201,19 @@ the credit stall (VCQ block interface, section 5.2).
 3.4 Credits and reservation
 ===========================
 
-An accepted command reserves one buffer entry at once, and its queue's
-credit is charged in IN from the registered queue number. Both are released
+An accepted command reserves one buffer entry and one credit of its queue
+as it leaves IN, one cycle after acceptance, and IN checks both counts from
+the registered queue number. Both are released
 when the command leaves IS (issued, or handed to the tracker as a sync) or
 when BW drops or rejects it. The buffer count therefore includes every
 command in flight, and a queue never holds more entries than its limit
 (VCQ design review, DR-1).
 
-A credit is held from the acceptance edge of cycle 0 until release at IS in
-cycle 7, and the freed credit is counted in IN from cycle 8. One queue alone
-therefore needs 8 credits to run at one command per cycle, and every limit
-is at least 8 (``QCFG.CREDIT``, 8 to 128, 16 after reset). The limits may
+A credit is held from the edge that ends cycle 1, at which the command
+leaves IN, until release at IS at the edge that ends cycle 7, and the freed
+credit is counted in IN from cycle 8. One queue alone therefore runs at one
+command per cycle with the smallest limit, 8 (``QCFG.CREDIT``, 8 to 128, 16
+after reset). The limits may
 add up to more than the 128 entries. The fetch engine presents up to four
 commands (one 64-byte line) of one queue in turn, so in normal operation the
 buffer count is the only stall shared between queues (VCQ design review,
