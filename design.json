@@ -71,10 +71,10 @@
       "+test=latency +seed=2",
       "+test=errors +seed=3",
       "+test=syncs +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets,readreset +seed=5",
       "+test=regport +seed=6",
       "+test=bist +seed=7",
-      "+test=buffer +seed=8",
+      "+test=buffer,occupancy +seed=8",
       "+test=neighbour +seed=9",
       "+test=scenarios +seed=10",
       "+test=qcfg +seed=11",

@@ -16,8 +16,6 @@ create_clock -name mgmt_clk -period 10000 -waveform {0 5000} [get_ports mgmt_clk
 # ------------------------------------------------------------------
 # Scan test: resets and SRAM read data under scan control
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------
 # Environment, ports and crossings
@@ -27,3 +25,12 @@ source constraints/common/ports_core.tcl
 source constraints/common/ports_mgmt.tcl
 source constraints/common/ports_scan.tcl
 source constraints/common/crossings.tcl
+
+# ------------------------------------------------------------------
+# South: scan enable
+# ------------------------------------------------------------------
+# scan_en is a scan pin here with no case analysis, so its net to every
+# scan flop and clock gate is timed, and both of its levels are
+# propagated into the paths that it selects.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0    [get_ports scan_en]

@@ -456,8 +456,9 @@ Leave    1 to 0         0            Lower ``test_mode`` while both resets are a
 =======  =============  ===========  ======================================================
 
 ``test_mode`` may also change while the block is idle (``STATUS.IDLE``)
-with no register access in flight. In shift, ``scan_in`` and ``scan_out``
-each have a budget of 5 ns of the 10 ns shift period, and a load of the
+with no register access in flight. In shift, ``scan_in``, ``scan_out``
+and ``scan_en`` each have a budget of 5 ns of the 10 ns shift period, so ``scan_en`` is
+timed from one shift edge to the next like the scan data. A load of the
 longest chain takes 3.24 us. In capture, ``scan_in`` reaches only the scan
 inputs of the flops, and ``scan_out`` is valid for the tester only at the
 shift rate, since both are timed over eight core cycles in that mode.

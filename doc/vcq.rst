@@ -102,12 +102,14 @@ Ports                  Period    External  Internal
 ``cpl_*``, ``err_*``   1,250 ps  560 ps    653 ps
 ``reg_*``              10 ns     4 ns      5,963 ps
 ``scan_in``,           10 ns     5 ns      4,963 ps
-``scan_out``
+``scan_out``,
+``scan_en``
 =====================  ========  ========  ========
 
 ``core_rst_n``, ``mgmt_rst_n`` and ``bist_start`` are asynchronous and
-enter through two-stage synchronizers. ``test_mode`` and ``scan_en`` are
-held at the case values of each mode (section 7.2). The paths that cross
+enter through two-stage synchronizers. ``test_mode`` is held at the case
+value of each mode, and ``scan_en`` at that of every mode but ``shift``,
+in which it is timed as a scan input (section 7.2). The paths that cross
 between the clock domains are held to a maximum delay of 1.25 ns, one core
 period. The register-port address and data are sampled only after the
 request level has passed two synchronizer flops, and this bound lets them
@@ -519,7 +521,8 @@ table below gives.
 Mode         ``test_mode``  ``scan_en``  ``core_clk``  ``mgmt_clk``      Timed paths
 ===========  =============  ===========  ============  ================  ===============================================
 ``func``     0              0            1.25 ns       10 ns             Functional and memory-test paths
-``shift``    1              1            10 ns         10 ns, same edge  Scan chains, scan ports 5 ns
+``shift``    1              timed        10 ns         10 ns, same edge  Scan chains, scan ports and ``scan_en`` 5 ns,
+                                                                         capture paths at the shift period
 ``capture``  1              0            1.25 ns       10 ns             Functional paths through the collars' scan
                                                                          bypass
 ``bist``     0              0            1.25 ns       10 ns             Memory-test controllers and collars, collar
@@ -870,8 +873,10 @@ from estimated to extracted wires cost up to 7.5 ps at FF (run r15).
 8.7 Spare cells
 ===============
 
-The layout carries spare cells, so that a logic fix after tape-out costs
-a few metal masks. They are placed in 48 clusters of 11 cells, 528 spare
+The flow variant ``spare`` adds spare cells to the layout, so that a logic
+fix after tape-out costs a few metal masks. It has not been signed off
+(run r27), and the released layout, of the variant ``base``, carries no
+spare cells. The variant places them in 48 clusters of 11 cells, 528 spare
 cells in all, which is 1.0% of the logic cells. The mix is taken from the
 logic that a late fix most often touches: the control of the intake and
 the queue state, the arbiter, the sync tracker and the register port. It
@@ -938,11 +943,14 @@ bits is a net from one tie cell to the read multiplexer. The RTL
 instantiates the tie cells (``vcq_revision``), so that synthesis cannot
 fold the value into the multiplexer, and takes the value from the
 package parameters ``METAL_REVISION`` and ``ECO_FIELD``, which the testbench
-reads too. The floorplan keeps the 16 tie cells from the tie repair, and
-the layout places a spare tie of the other level (``spare_revision_tie_N``)
-abutting each of them in the same row.
+reads too. The floorplan keeps the 16 tie cells from the tie repair. The
+variant ``spare`` places a spare tie of the other level
+(``spare_revision_tie_N``) abutting each of them in the same row. The
+released layout has no such spare ties, so there a change of a bit needs
+a new tie cell and is not a metal-only change.
 
-A bit is changed by moving its net from one tie's output to the other's.
+In the variant ``spare`` a bit is changed by moving its net from one tie's
+output to the other's.
 Both cells, and their M1 pins, are already in place, so the change is on
 the routing layers alone: V1 and M2 to M7 for the signal, of which the
 router uses as few as it can. Every layer below V1, M1 with it, stays as
@@ -1016,16 +1024,31 @@ Die                                    203.580 x 129.060 um
 =====================================  ===========================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded here with it. The one change since the freeze is the
-``REVISION`` register and its tie cells (section 8.8), for release 1.2. Its
-reason is that a metal-only change must be visible from software.
+test, and is recorded here with it. The changes since the freeze are listed
+below.
+
+===============================================  ===============================================================
+Change                                           Reason
+===============================================  ===============================================================
+``REVISION`` register, tie cells (section 8.8)   A metal-only change must be visible from software
+Register port read data without a core reset     A core reset after the core's acknowledge cleared the data while
+                                                 the management side could still take it, so a read returned zero
+                                                 (``+test=resets,readreset`` fails without the change)
+``OCCUPANCY`` with intake and skid registers     The restart sequence waits for zero there, and a stopped queue's
+                                                 commands in those registers were left out
+                                                 (``+test=buffer,occupancy`` fails without the change)
+===============================================  ===============================================================
 
 9.2 Metal-only changes
 ======================
 
-A logic fix after tape-out is made on the routed database of the release,
-in a flow variant of its own, by a scripted stage (``make metal-eco``)
-that reads a list of pin edits. The procedure is as follows.
+A logic fix after tape-out is made on the routed database of a layout
+with spare cells, in a flow variant of its own, by a scripted stage
+(``make metal-eco``) that reads a list of pin edits. The stage and its
+rehearsal run at commit ``1e60d48`` on the variant ``spare`` and stand
+outside the build since, because the released layout has no spares. The
+rehearsal stopped in detailed routing there (DRT-1231) and was not signed
+off. The procedure is as follows.
 
 #. The fix is written into the RTL of the new revision, with
    ``METAL_REVISION`` one higher, and synthesized, so that equivalence has

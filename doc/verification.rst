@@ -37,43 +37,57 @@ together on a machine shared with the layout flow. Before the register
 port checks were added, the same runs took 43 s in a mutant check on that
 machine. The bench check warns above 40 s.
 
-=========================  ====================================================================
-Run                        Checks
-=========================  ====================================================================
-``+test=workload``         64 queues, 4,608 commands in bursts of four with syncs, acks 8 to 20
-                           cycles late; prints ``FIGURE cmds_per_cycle``; activity for power
-``+test=latency``          Single commands, syncs and rejects into an idle unit; prints
-                           ``FIGURE uncontended_latency_cycles``
-``+test=errors``           16 error cases with traffic of the same queue before and after,
-                           single- and double-bit map errors, each followed by the restart
-                           sequence with a sync that waits for the re-fetched commands
-``+test=syncs``            Late and reordered acks, two syncs with ``cpl_ready`` low, the DR-4
-                           sequence, two syncs behind a slow command in every queue, stray acks
-``+test=resets``           Each reset alone in mid-traffic, core reset asserted across a cycle,
-                           an access in the first cycle after each release, and a management
-                           reset while the core acknowledge is high and ``core_clk`` is stopped,
-                           with ``reg_ack`` and ``reg_rdata`` held at zero after the release
-``+test=regport``          Table and owner writes in mid-traffic, raw reads, QCFG, QSTAT,
-                           QINDEX of every queue, counters, undefined addresses, round-robin order
-``+test=bist``             Memory test from CTRL and from ``bist_start`` during traffic, the
-                           BIST register and pins, ingress shut until ``CTRL.EN``
-``+test=buffer``           DR-3 back-to-back commands, credit stall with the skid register, full
-                           buffer behind a held issue port
-``+test=neighbour``        One queue blocked behind a slowly acknowledged sync while the other
-                           63 stream
-``+test=scenarios``        The twelve directed runs of the sync ordering models, to the cycle,
-                           and two completions of one edge on every completion order entry
-``+test=qcfg``             A QCFG write lowering ``CREDIT`` against a rejection of the same
-                           queue, searched to the cycle at which the rejection falls one cycle
-                           ahead of the write, then every queue at that offset, with the
-                           ``in_full`` flag checked against the old or new credit
-``+test=testmode``         ``test_mode`` high from power-up with ``scan_en`` low: the shortened
-                           reset sequence and ``in_full`` after the power-up and a later core
-                           reset, a management reset, the flop registers, raw and corrected
-                           reads of all 12 map banks with complementary data and both address
-                           parities, owner-record reads, indices beyond the tables, and table
-                           writes read back after ``test_mode`` falls
-=========================  ====================================================================
+A run's ``+test=`` may name several parts, separated by commas, which run
+one after another on the same unit, because the design allows twelve
+runs. The core-reset read and the occupancy parts run so, behind the
+resets and buffer runs.
+
+============================  ====================================================================
+Run                           Checks
+============================  ====================================================================
+``+test=workload``            64 queues, 4,608 commands in bursts of four with syncs, acks 8 to 20
+                              cycles late; prints ``FIGURE cmds_per_cycle``; activity for power
+``+test=latency``             Single commands, syncs and rejects into an idle unit; prints
+                              ``FIGURE uncontended_latency_cycles``
+``+test=errors``              16 error cases with traffic of the same queue before and after,
+                              single- and double-bit map errors, each followed by the restart
+                              sequence with a sync that waits for the re-fetched commands
+``+test=syncs``               Late and reordered acks, two syncs with ``cpl_ready`` low, the DR-4
+                              sequence, two syncs behind a slow command in every queue, stray acks
+``+test=resets``              Each reset alone in mid-traffic, core reset asserted across a cycle,
+                              an access in the first cycle after each release, and a management
+                              reset while the core acknowledge is high and ``core_clk`` is stopped,
+                              with ``reg_ack`` and ``reg_rdata`` held at zero after the release
+``+test=resets,readreset``    Then 140 reads of ``ID`` and ``QCFG[9]`` with ``core_rst_n`` alone
+                              asserted for 3 to 5 edges at offsets from 0 to 45 ns after
+                              ``reg_req`` (0.2 ns steps over the acknowledge's crossing), each read
+                              served before the reset or after the initialization, with
+                              ``reg_rdata`` checked in every cycle of ``reg_ack``
+``+test=regport``             Table and owner writes in mid-traffic, raw reads, QCFG, QSTAT,
+                              QINDEX of every queue, counters, undefined addresses, round-robin order
+``+test=bist``                Memory test from CTRL and from ``bist_start`` during traffic, the
+                              BIST register and pins, ingress shut until ``CTRL.EN``
+``+test=buffer``              DR-3 back-to-back commands, credit stall with the skid register, full
+                              buffer behind a held issue port
+``+test=buffer,occupancy``    Then ``QSTAT[15].OCCUPANCY`` of a stopped queue whose two commands
+                              wait in the intake and skid registers behind a full buffer (2), the
+                              occupancies of queues 0 to 14 adding up to 128, and a queue at
+                              ``CREDIT`` 12 held full reading 14
+``+test=neighbour``           One queue blocked behind a slowly acknowledged sync while the other
+                              63 stream
+``+test=scenarios``           The twelve directed runs of the sync ordering models, to the cycle,
+                              and two completions of one edge on every completion order entry
+``+test=qcfg``                A QCFG write lowering ``CREDIT`` against a rejection of the same
+                              queue, searched to the cycle at which the rejection falls one cycle
+                              ahead of the write, then every queue at that offset, with the
+                              ``in_full`` flag checked against the old or new credit
+``+test=testmode``            ``test_mode`` high from power-up with ``scan_en`` low: the shortened
+                              reset sequence and ``in_full`` after the power-up and a later core
+                              reset, a management reset, the flop registers, raw and corrected
+                              reads of all 12 map banks with complementary data and both address
+                              parities, owner-record reads, indices beyond the tables, and table
+                              writes read back after ``test_mode`` falls
+============================  ====================================================================
 
 ======================
 2 Coverage and mutants

@@ -204,6 +204,13 @@ module vcq_queue_state
   // ----------------------------------------------------------------
 
   logic status_range;
+  logic status_head;
+  logic status_skid;
+
+  // OCCUPANCY also counts the queue's commands that wait, not yet
+  // charged, in the intake register and its skid
+  assign status_head = head_waiting & (check_queue == qstat_queue);
+  assign status_skid = skid_waiting & (skid_queue == qstat_queue);
 
   if (QUEUES < 64) begin : g_status_range
     assign status_range = (qstat_queue < 6'(QUEUES));
@@ -223,7 +230,7 @@ module vcq_queue_state
       qstat_credit       <= credit[qstat_queue];
       qstat_weight       <= weight[qstat_queue];
       qstat_stop         <= stop[qstat_queue];
-      qstat_occupancy    <= occupancy[qstat_queue];
+      qstat_occupancy    <= occupancy[qstat_queue] + 8'(status_head) + 8'(status_skid);
       qstat_sync_pending <= sync_pending[qstat_queue];
       qstat_index        <= index[qstat_queue];
     end

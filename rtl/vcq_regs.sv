@@ -517,10 +517,12 @@ module vcq_regs #(
     endcase
   end
 
+  // Read data has no reset. It crosses to the management side, which
+  // can still see the acknowledge level high and take the data for up to
+  // two management edges after a core reset has cleared that level. It
+  // changes only while the level is low and has been seen low there.
   always_ff @(posedge clk) begin
-    if (!run)
-      ack_rdata <= '0;
-    else if (access_state == ACCESS_READ)
+    if (access_state == ACCESS_READ)
       ack_rdata <= read_value;
     else if (write_now)
       ack_rdata <= '0;

@@ -140,7 +140,7 @@ reason = "held by the management side while its request level is high, and taken
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.ack_rdata"]
-reason = "held by the core while its acknowledge level is high, and taken by the management side only after the synchronized level has risen"
+reason = "held by the core, with no reset, while its acknowledge level can be seen high on the management side, and taken there only after the synchronized level has risen"
 
 [[crossing]]
 scheme = "other"

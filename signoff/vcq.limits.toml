@@ -74,9 +74,9 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
-# Ports: scan data on the shift clock (south)
+# Ports: scan data and scan enable on the shift clock (south)
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_in*", "scan_out*", "scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]

@@ -169,6 +169,7 @@ module vcq_tb;
   vcq_ref_model model;
   vcq_tb_random random;
   string        test        = "";
+  string        run_name    = "";
   int           seed        = 1;
   longint       cycle       = 0;
   event         monitored;
@@ -278,6 +279,7 @@ module vcq_tb;
       monitor_on    = 1'b1;
       model.core_reset();
       flags_reset();
+      queues_up = 0;
       prev_iss_valid = 1'b0;
       prev_cpl_valid = 1'b0;
     end
@@ -986,12 +988,16 @@ module vcq_tb;
       fail($sformatf("bist_done %b bist_fail %b after a core reset", bist_done, bist_fail));
   endtask
 
+  // Queues with tables and CTRL.EN written since the last core reset
+  int queues_up = 0;
+
   task automatic bring_up(int queues);
     wait_init_done();
     check_reset_values();
     configure(queues);
     register_write(REG_CTRL, 32'd1);
     reg_check(REG_REVISION);
+    queues_up = queues;
   endtask
 
   // ================================================================
@@ -1103,7 +1109,8 @@ module vcq_tb;
     $display("SUMMARY %s: %0d accepted, %0d issued, %0d syncs completed, %0d rejected, %0d dropped, %0d lost at resets, %0d stray acks, %0d corrected lookups, %0d cycles",
              test, model.accepted, model.issued_total, model.completed_total, model.rejected_count,
              model.dropped_count, model.lost_count, model.stray_seen, model.corrected_seen, cycle);
-    finish_report("end");
+    if (parts_left.size() == 0)
+      finish_report("end");
   endtask
 
   function void finish_report(string how);
@@ -1111,7 +1118,7 @@ module vcq_tb;
     if (model.failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d failures in run %s (%s)", test, model.failures, test, how);
+      $display("BENCH FAIL %s: %0d failures in run %s (%s)", test, model.failures, run_name, how);
     $finish;
   endfunction
 
@@ -1838,6 +1845,158 @@ module vcq_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Register read across a core reset alone
+  // ----------------------------------------------------------------
+
+  realtime     request_rise   = 0.0;
+  realtime     ack_rise       = 0.0;
+  bit          sweep_on       = 1'b0;
+  logic [13:0] sweep_address  = 14'd0;
+  logic [31:0] sweep_expected = 32'd0;
+  realtime     pulse_fall     = 0.0;
+  realtime     pulse_rise     = 0.0;
+  real         pulse_phase    = 0.0;
+  bit          pulse_done     = 1'b0;
+  int          sweep_acks     = 0;
+  int          sweep_wrong    = 0;
+
+  always @(posedge reg_req)
+    request_rise = $realtime;
+
+  always @(posedge reg_ack)
+    ack_rise = $realtime;
+
+  // Sampled between management edges, so that every cycle with
+  // reg_ack high is judged once
+  always @(negedge mgmt_clk)
+    if (sweep_on && reg_ack) begin
+      sweep_acks++;
+      if (reg_rdata !== sweep_expected) begin
+        sweep_wrong++;
+        fail($sformatf("register 0x%04h read with reg_ack high and reg_rdata 0x%08h, expected 0x%08h; core_rst_n fell %0.2f ns after reg_req rose, %0.2f ns after a mgmt_clk edge, and rose %0.2f ns after reg_req (reg_ack rose %0.2f ns after reg_req)",
+                       sweep_address, reg_rdata, sweep_expected, pulse_fall - request_rise, pulse_phase,
+                       pulse_rise - request_rise, ack_rise - request_rise));
+      end
+    end
+
+  // Core reset alone, a fixed time after the next request rises
+  task automatic reset_after_request(real offset, int hold);
+    @(posedge reg_req);
+    #(offset);
+    core_rst_n  = 1'b0;
+    pulse_fall  = $realtime;
+    pulse_phase = $realtime - mgmt_edge_time;
+    repeat (hold) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    pulse_rise = $realtime;
+    pulse_done = 1'b1;
+  endtask
+
+  task automatic swept_read(logic [13:0] address, logic [31:0] expected, real offset, int hold,
+                            output bit held);
+    logic [31:0] data;
+    int          wrong_before;
+    sweep_address  = address;
+    sweep_expected = expected;
+    pulse_done     = 1'b0;
+    wrong_before   = sweep_wrong;
+    fork
+      reset_after_request(offset, hold);
+    join_none
+    sweep_on = 1'b1;
+    register_read(address, data);
+    sweep_on = 1'b0;
+    if (data !== expected && sweep_wrong == wrong_before)
+      fail($sformatf("register 0x%04h read 0x%08h with a core reset %0.2f ns after the request, expected 0x%08h",
+                     address, data, offset, expected));
+    held = pulse_done && ack_rise > pulse_rise + INIT_CYCLES * core_period;
+    wait (pulse_done);
+    wait_init_done();
+  endtask
+
+  localparam int  SWEPT_QUEUE = 9;
+  localparam real FINE_STEP   = 0.2;
+  localparam int  INIT_CYCLES = 256;
+
+  task automatic run_readreset();
+    logic [31:0] data;
+    logic [31:0] qcfg_value;
+    real         latency;
+    real         offset;
+    real         fine_from;
+    real         fine_to;
+    real         wrong_from;
+    real         wrong_to;
+    int          wrong_count;
+    int          points;
+    int          held_count;
+    real         last_held;
+    real         first_served;
+    bit          held;
+
+    watchdog_ns = longint'($time) + 250000;
+    wait_init_done();
+    qcfg_value = {model.stop[SWEPT_QUEUE], 19'd0, 4'(model.weight[SWEPT_QUEUE]), 8'(model.credit[SWEPT_QUEUE])};
+
+    // Undisturbed reads give the span of an access
+    latency = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      register_read(i == 0 ? REG_ID : REG_QCFG + 14'(4 * SWEPT_QUEUE), data);
+      if (data !== (i == 0 ? BLOCK_ID : qcfg_value))
+        fail($sformatf("register read 0x%08h without a reset", data));
+      if (ack_rise - request_rise > latency)
+        latency = ack_rise - request_rise;
+    end
+
+    // Reset from before the core can see the request to one management
+    // cycle after reg_ack. The steps are fine over the two management
+    // cycles before reg_ack, in which the acknowledge crosses, and the
+    // three core edges that the reset takes to clear the core's level.
+    // Elsewhere they are a little under a core period, so that every
+    // core edge is met at a phase that drifts.
+    fine_from    = latency - 2.0 * mgmt_period - 3.0 * core_period;
+    fine_to      = latency + core_period;
+    wrong_from   = -1.0;
+    wrong_to     = -1.0;
+    points       = 0;
+    held_count   = 0;
+    last_held    = -1.0;
+    first_served = -1.0;
+    offset       = 0.0;
+    wrong_count  = sweep_wrong;
+    while (offset <= latency + mgmt_period) begin
+      if (points % 2 == 0)
+        swept_read(REG_ID, BLOCK_ID, offset, 3 + points % 3, held);
+      else
+        swept_read(REG_QCFG + 14'(4 * SWEPT_QUEUE), qcfg_value, offset, 3 + points % 3, held);
+      points++;
+      if (sweep_wrong > wrong_count) begin
+        if (wrong_from < 0.0)
+          wrong_from = offset;
+        wrong_to    = offset;
+        wrong_count = sweep_wrong;
+      end
+      if (held) begin
+        held_count++;
+        last_held = offset;
+      end else if (first_served < 0.0) begin
+        first_served = offset;
+      end
+      offset += (offset >= fine_from && offset < fine_to) ? FINE_STEP : core_period - 0.15;
+    end
+    $display("readreset: read takes %0.2f ns from reg_req to reg_ack; core reset swept from 0 to %0.2f ns after reg_req, in %0.2f ns steps from %0.2f to %0.2f ns, held 3 to 5 core edges",
+             latency, latency + mgmt_period, FINE_STEP, fine_from, fine_to);
+    $display("readreset: %0d reads held through the reset and served after the initialization (last at %0.2f ns), %0d served before it (first at %0.2f ns); %0d cycles with reg_ack high judged, %0d with wrong reg_rdata",
+             held_count, last_held, points - held_count, first_served, sweep_acks, sweep_wrong);
+    if (wrong_from >= 0.0)
+      $display("readreset: wrong reg_rdata with the reset at %0.2f to %0.2f ns after reg_req", wrong_from, wrong_to);
+
+    finish_run($sformatf("%0d reads of ID and QCFG[%0d] with a core reset alone from the request to one mgmt_clk cycle after reg_ack; reg_rdata checked in each cycle of reg_ack",
+                         points, SWEPT_QUEUE));
+  endtask
+
+  // ----------------------------------------------------------------
   // Register port
   // ----------------------------------------------------------------
 
@@ -2203,9 +2362,12 @@ module vcq_tb;
       fail($sformatf("queue 3 with credit 8 accepted %0d commands behind a held issue port, 12 expected", accepted));
     if (in_ready)
       fail("in_ready high while queue 3 has no credit");
+    // Two of the accepted commands sit in the issue register and its
+    // skid, and OCCUPANCY counts the rest, those at the intake too
     register_read(REG_QSTAT + 14'(4 * 3), data);
-    if (data[7:0] != 8'd8)
-      fail($sformatf("QSTAT[3].OCCUPANCY %0d at the credit limit of 8", data[7:0]));
+    if (int'(data[7:0]) != accepted - 2)
+      fail($sformatf("QSTAT[3].OCCUPANCY %0d at the credit limit of 8 with %0d commands accepted, two of them in the issue register and skid; %0d expected",
+                     data[7:0], accepted, accepted - 2));
     pipeline.ready_low = 1'b0;
     fetch.burst_limit  = 4;
     wait_quiet();
@@ -2224,10 +2386,17 @@ module vcq_tb;
     register_read(REG_STATUS, data);
     if (data[15:8] != 8'd128)
       fail($sformatf("STATUS shows %0d buffer entries in use with the buffer full", data[15:8]));
+    // Beyond its credit a queue can have a command in the intake
+    // register and one in the skid, and at most two of its accepted
+    // commands have moved on to the issue register and skid
     for (int q = 0; q < 4; q++) begin
+      int waiting;
+      waiting = model.accepted_count[q] - model.issued_count[q] - model.other_count[q];
       register_read(REG_QSTAT + 14'(4 * q), data);
-      if (data[7:0] > 8'(model.credit[q]))
-        fail($sformatf("QSTAT[%0d].OCCUPANCY %0d above its credit %0d", q, data[7:0], model.credit[q]));
+      if (int'(data[7:0]) > model.credit[q] + 2 || int'(data[7:0]) > waiting || int'(data[7:0]) < waiting - 2)
+        fail($sformatf("QSTAT[%0d].OCCUPANCY %0d with %0d of its commands accepted and not issued and credit %0d; %0d to %0d expected",
+                       q, data[7:0], waiting, model.credit[q], waiting < 2 ? 0 : waiting - 2,
+                       waiting < model.credit[q] + 2 ? waiting : model.credit[q] + 2));
     end
     pipeline.ready_low = 1'b0;
     wait_quiet();
@@ -2235,6 +2404,150 @@ module vcq_tb;
 
     finish_run($sformatf("back-to-back commands of one queue, credit stall with skid with the fetch engine ignoring in_full for queue 3's 14 commands, full buffer with %0d commands held; no command lost or repeated and no queue above its credit",
                          held));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Occupancy with commands waiting at the intake
+  // ----------------------------------------------------------------
+
+  task automatic qstat_read(int q, output int occupancy, output bit stopped);
+    logic [31:0] data;
+    register_read(REG_QSTAT + 14'(4 * q), data);
+    occupancy = int'(data[7:0]);
+    stopped   = data[9];
+  endtask
+
+  localparam int STOPPED_QUEUE = 15;
+  localparam int FILL_COMMANDS = 130;
+
+  task automatic run_occupancy();
+    int          pushed [16];
+    int          occupancy;
+    bit          stopped;
+    int          total;
+    int          count_before;
+    int          accepted_before;
+    int          accepted;
+    int          waited;
+    int          credit;
+    int          q;
+
+    watchdog_ns = longint'($time) + 150000;
+    if (queues_up < 16)
+      bring_up(16);
+    pipeline.delay_min = 8;
+    pipeline.delay_max = 16;
+    for (int i = 0; i < 16; i++)
+      register_write(REG_QCFG + 14'(4 * i), 32'h0000_0120);
+
+    // Queue 15 stopped by an illegal opcode
+    count_before = error_events;
+    fetch.push(STOPPED_QUEUE, make_command(STOPPED_QUEUE, 0, 8'h7F));
+    wait_until_accepted(STOPPED_QUEUE);
+    wait_error(STOPPED_QUEUE, count_before);
+    if (last_error != null && last_error.code != ERR_ILLEGAL_OP)
+      fail($sformatf("bench: opcode 0x7F expected to be rejected with ILLEGAL_OP, the model gives 0x%0h", last_error.code));
+    wait_quiet();
+
+    // Buffer filled behind a held issue port
+    pipeline.ready_low = 1'b1;
+    pushed = '{default: 0};
+    accepted_before = model.accepted;
+    for (int i = 0; i < FILL_COMMANDS; i++) begin
+      fetch.push(i % 15, make_command(i % 15));
+      pushed[i % 15]++;
+    end
+    waited = 0;
+    while (!fetch.idle() && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    if (model.accepted - accepted_before != FILL_COMMANDS)
+      fail($sformatf("%0d of %0d commands of queues 0 to 14 accepted behind a held issue port, all expected",
+                     model.accepted - accepted_before, FILL_COMMANDS));
+    reg_expect(REG_STATUS, 32'h0000_8000, 32'h0000_FF00, "buffer full behind a held issue port");
+
+    // A command and a sync of the stopped queue wait in the intake
+    // register and its skid, so in_ready stays low
+    accepted_before = fetch.accepted_by_queue[STOPPED_QUEUE];
+    fetch.push(STOPPED_QUEUE, make_command(STOPPED_QUEUE, -1, OP_TLBI_S12_VMALL));
+    fetch.push(STOPPED_QUEUE, make_sync(STOPPED_QUEUE));
+    waited = 0;
+    while (fetch.waiting(STOPPED_QUEUE) > 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+    accepted = fetch.accepted_by_queue[STOPPED_QUEUE] - accepted_before;
+    if (accepted != 2)
+      fail($sformatf("%0d of the 2 commands of stopped queue %0d accepted with the buffer full, both expected in the intake and skid registers",
+                     accepted, STOPPED_QUEUE));
+    in_ready_must_be_low = 1'b1;
+    reg_expect(REG_STATUS, 32'h0000_8000, 32'h0000_FF00, "buffer full, two commands waiting at the intake");
+    qstat_read(STOPPED_QUEUE, occupancy, stopped);
+    if (occupancy != accepted || !stopped)
+      fail($sformatf("QSTAT[%0d] OCCUPANCY %0d STOPPED %b with %0d of its commands in the intake and skid registers and none in the buffer; OCCUPANCY %0d and STOPPED 1 expected",
+                     STOPPED_QUEUE, occupancy, stopped, accepted, accepted));
+    $display("occupancy: buffer full, %0d commands of stopped queue %0d waiting at the intake, QSTAT[%0d].OCCUPANCY %0d",
+             accepted, STOPPED_QUEUE, STOPPED_QUEUE, occupancy);
+
+    // The issue register and its skid hold two of the other queues'
+    // commands, and every other accepted command is counted
+    total = 0;
+    for (int i = 0; i < 15; i++) begin
+      qstat_read(i, occupancy, stopped);
+      total += occupancy;
+      if (occupancy > pushed[i] || occupancy < pushed[i] - 2 || stopped)
+        fail($sformatf("QSTAT[%0d] OCCUPANCY %0d STOPPED %b with %0d of its commands accepted and none issued, of which at most two in the issue register and skid",
+                       i, occupancy, stopped, pushed[i]));
+    end
+    if (total != FILL_COMMANDS - 2)
+      fail($sformatf("OCCUPANCY of queues 0 to 14 adds up to %0d with %0d commands accepted and two of them in the issue register and skid; %0d expected",
+                     total, FILL_COMMANDS, FILL_COMMANDS - 2));
+    $display("occupancy: queues 0 to 14 hold %0d accepted commands, OCCUPANCY adds up to %0d", FILL_COMMANDS, total);
+    in_ready_must_be_low = 1'b0;
+
+    // Drained, with the stopped queue's two commands dropped
+    pipeline.ready_low = 1'b0;
+    wait_quiet();
+    reg_check(REG_QSTAT + 14'(4 * STOPPED_QUEUE), STOPPED_QUEUE);
+    reg_check(REG_QINDEX + 14'(4 * STOPPED_QUEUE), STOPPED_QUEUE);
+    reg_check(REG_STATUS);
+
+    // One queue's credit held full: CREDIT + 2 of its commands wait
+    // ahead of the issue register. The fetch engine ignores in_full, so
+    // that the queue meets the credit stall.
+    q      = 6;
+    credit = 12;
+    register_write(REG_QCFG + 14'(4 * q), {1'b0, 19'd0, 4'd1, 8'(credit)});
+    pipeline.ready_low = 1'b1;
+    fetch.ignore_full  = 1'b1;
+    fetch.burst_limit  = 32;
+    accepted_before = fetch.accepted_by_queue[q];
+    for (int i = 0; i < credit + 6; i++)
+      fetch.push(q, make_command(q));
+    wait_cycles(100);
+    accepted = fetch.accepted_by_queue[q] - accepted_before;
+    if (accepted != credit + 4)
+      fail($sformatf("queue %0d with credit %0d accepted %0d commands behind a held issue port, %0d expected",
+                     q, credit, accepted, credit + 4));
+    if (in_ready)
+      fail($sformatf("in_ready high while queue %0d has no credit", q));
+    qstat_read(q, occupancy, stopped);
+    if (occupancy != accepted - 2)
+      fail($sformatf("QSTAT[%0d].OCCUPANCY %0d with credit %0d held full and %0d commands accepted, two of them in the issue register and skid; %0d expected",
+                     q, occupancy, credit, accepted, accepted - 2));
+    $display("occupancy: queue %0d with credit %0d held full, %0d commands accepted, OCCUPANCY %0d", q, credit, accepted, occupancy);
+    pipeline.ready_low = 1'b0;
+    fetch.burst_limit  = 4;
+    wait_quiet();
+    fetch.ignore_full  = 1'b0;
+    register_write(REG_QCFG + 14'(4 * q), 32'h0000_0120);
+    reg_check(REG_QSTAT + 14'(4 * q), q);
+
+    finish_run($sformatf("queue %0d stopped, buffer full behind a held issue port with two of its commands at the intake, queue %0d at credit %0d with the issue port held; QSTAT OCCUPANCY against the commands ahead of the issue register, drained with the stopped queue's commands dropped",
+                         STOPPED_QUEUE, q, credit));
   endtask
 
   // ----------------------------------------------------------------
@@ -2943,16 +3256,33 @@ module vcq_tb;
                          testmode_reads));
   endtask
 
+  // A run may name several parts, "+test=resets,readreset", which
+  // follow one another on the same unit without a reset between them
+  string parts_left [$];
+
+  function void split_parts(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start)
+          parts_left.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    split_parts(run_name);
+    test = parts_left.pop_front();
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random = new(longint'(seed));
     pipeline.reseed(seed);
     fetch.reseed(seed);
     make_tables();
-    $display("run %s seed %0d core_clk %0.3f ns mgmt_clk %0.1f ns", test, seed, core_period, mgmt_period);
+    $display("run %s seed %0d core_clk %0.3f ns mgmt_clk %0.1f ns", run_name, seed, core_period, mgmt_period);
 
     // Both resets at power-up, released at odd points in the cycle
     #(core_period * 7.3);
@@ -2961,24 +3291,32 @@ module vcq_tb;
     mgmt_rst_n = 1'b1;
     @(posedge mgmt_clk);
 
-    case (test)
-      "workload":  run_workload();
-      "latency":   run_latency();
-      "errors":    run_errors();
-      "syncs":     run_syncs();
-      "resets":    run_resets();
-      "regport":   run_regport();
-      "bist":      run_bist();
-      "buffer":    run_buffer();
-      "neighbour": run_neighbour();
-      "scenarios": run_scenarios();
-      "qcfg":      run_qcfg();
-      "testmode":  run_testmode();
-      default: begin
-        fail($sformatf("unknown run %s", test));
-        finish_report("setup");
-      end
-    endcase
+    while (1'b1) begin
+      case (test)
+        "workload":  run_workload();
+        "latency":   run_latency();
+        "errors":    run_errors();
+        "syncs":     run_syncs();
+        "resets":    run_resets();
+        "readreset": run_readreset();
+        "regport":   run_regport();
+        "bist":      run_bist();
+        "buffer":    run_buffer();
+        "occupancy": run_occupancy();
+        "neighbour": run_neighbour();
+        "scenarios": run_scenarios();
+        "qcfg":      run_qcfg();
+        "testmode":  run_testmode();
+        default: begin
+          fail($sformatf("unknown run %s", test));
+          finish_report("setup");
+        end
+      endcase
+      if (parts_left.size() == 0)
+        break;
+      test = parts_left.pop_front();
+      $display("run %s follows on the same unit", test);
+    end
   end
 
 endmodule

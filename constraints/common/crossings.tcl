@@ -38,8 +38,9 @@ set_max_delay $crossing_ps -ignore_clock_latency -from $acknowledge_level -to $a
 # No hold relation between the clocks at the acknowledge synchronizer
 set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
-# Read data is held while the acknowledge level is high and is captured
-# only after the level has passed the synchronizer
+# Read data has no reset and is held while the acknowledge level can be
+# seen high, through a core reset too, and is captured only after the
+# level has passed the synchronizer
 set_max_delay $crossing_ps -ignore_clock_latency -from $read_data -to [get_clocks mgmt_clk]
 # No hold relation for the held read data
 set_false_path -hold -from $read_data -to [get_clocks mgmt_clk]
