@@ -30,3 +30,4 @@ r24_eco,ECO round with gate-buffer twins in place (r20 base),-49.3,-4644.6,-12.2
 r25_eco,second ECO round on r24 (outside sign-off),-43.2,-1860.6,-32.0,0,0 router markers,13780
 r26_vt,Vt swap on the ECO round of r24 (no new route),4.3,0.0,5.3,0,0 router markers,13766
 r27_spare,spare-cell layout: ECO round and Vt swap (not signed off),3.1,0.0,-9.7,0,0 router markers,-
+r28_vt,mended RTL: base flow and ECO round and Vt swap (not signed off),1.1,0.0,4.5,0,0 router markers,13710

@@ -1,5 +1,5 @@
 # ==================================================================
-# rehearsal.mk    Metal-only change 1 of release 1.2, a rehearsal
+# rehearsal.mk    Rehearsal of a metal-only change on the spare layout
 # ==================================================================
 
 # The change is a patch on the RTL and the model, and a list of pin

@@ -8,69 +8,63 @@ tables, rejects out-of-window IDs and other commands, and issues one
 command per cycle to the invalidation pipeline. A sync completes with a
 write to its completion address once every earlier command of its queue
 has been acknowledged. The block is one flat level, `vcq`, in ASAP7 at
-800 MHz, with 64 queues, about 53,000 cells, 18 SRAM macros, 24 scan chains
+800 MHz, with 64 queues, about 54,000 cells, 18 SRAM macros, 24 scan chains
 and memory BIST.
 
-![Routed vcq, run r26](runs/route.png)
+![Routed vcq, run r28](runs/route.png)
 
 The picture shows the signal metals (M2 to M7) of the routed design of run
-r26, drawn from its database, with the ten north and eight south macros
-outlined and named. r26 keeps the wires of r24's ECO round: its Vt swap
-moves no wire.
+r28 (release 1.2, not signed off), drawn from its database, with the ten
+north and eight south macros outlined and named. r28 keeps the wires of
+its ECO round: its Vt swap moves no wire.
 
 ## Status
 
-The block is signed off: `make signoff` on run r26 ended with
+Release 1.1 is signed off: `make signoff` on run r26 ended with
 `SIGNOFF PASS vcq: 29 passed`, and every project check in it passed
 (figures from commit `c5a409d`, recorded in `runs/signoff.csv`;
-runs/r26_signoff.rst). The release run
-(`signoff run signoff/vcq.toml --release`) on the same database ended
-with `SIGNOFF PASS vcq: 30 passed`. Release 1.1 is the commit that brings
-its release notes (doc/); only documents and records changed after
-`c5a409d`.
-
-- r26 is the base flow of run r20, the first ECO round of r24 (run again,
-  with the same figures), and a Vt swap on that round's routed database
-  (`make vt`, runs/r26_vt.rst). Cells on the paths that missed take
-  another Vt of the same cell, which has the same outline and pins, so no
-  wire moves: setup at SS went from -49.3 ps to +4.3 ps, hold at FF from
-  -12.2 ps to +5.3 ps, and the read-address margin from 23.5 ps to
-  64.8 ps against 60 ps.
-- Passed in full (29 groups): slack in all four modes at SS, TT and FF,
-  clocks (tree, port skew, clock slew), electrical (data slew,
-  capacitance), static drop, LVS, DRC, routing with no router marker, the
-  bench, coverage, mutants, equivalence, the rebuilt views, crossings,
-  corners, parasitics, grid, placement and the goals.
-- Nothing stands in signoff/pending.
-
-The RTL is frozen (the VCQ block specification, section 9.1). The frozen
-RTL gives 52,832 cells and 12,241.0 um2 after synthesis (6,645.5 um2 of
-cells, the macros at their Liberty area), 7,212.0 um2 of cells after the
-scan swap, a core of 199.260 x 124.740 um at 51.99% and a die of
-203.580 x 129.060 um (run r12).
+runs/r26_signoff.rst). Main no longer builds it, since the RTL changed.
+It is rebuilt from its release commit: `git checkout 9d32b7c` and
+`make signoff`. The targets table below gives its figures.
 
 ## Release 1.2 in progress
 
-Release 1.2 adds spare cells, a `REVISION` register whose bits are tie
-cells with spare ties of the other level beside them, and a scripted
-metal-only change (the VCQ block specification, sections 8.7, 8.8 and
-9.2). It is built as the flow variant `spare` (`make vt
-FLOW_VARIANT=spare`) and is not signed off yet:
+Release 1.2 changes the RTL of 1.1 in three places, each with its reason
+in the VCQ block specification, section 9.1:
 
-- Run r27 (runs/r27_spare.rst): 48 clusters, 528 spare cells (1.01% of
-  the logic cells), every register within 18.0 um of a cluster; setup at
-  SS +3.1 ps after the Vt swap, but hold at FF -9.7 ps, with seven paths
-  under the 5 ps margin. The worst is a scan hop from the ungated tree
-  into a gated subtree whose clock comes 64 ps later.
-- The rehearsal of a metal-only change (`make rehearsal`,
-  flow/eco/rehearsal.patch and flow/eco/rehearsal.tcl) stopped in
-  detailed routing with DRT-1231 on a net it did not touch.
-- No whole sign-off, views or integration notes of 1.2 exist yet.
+- The `REVISION` register (0x0018) reads 0x0000 from one tie cell a bit.
+- The register port's read data has no core reset, so a core reset that
+  falls after the core's acknowledge no longer turns a read into zero
+  (testbench run `+test=resets,readreset`).
+- `QSTAT.OCCUPANCY` counts the commands of the queue that wait in the
+  intake register and its skid (`+test=buffer,occupancy`).
 
-The RTL on main already carries the `REVISION` register, so `make
-signoff` of the default variant `base` no longer rebuilds release 1.1.
-Release 1.1 is rebuilt from its commit: `git checkout 9d32b7c` and
-`make signoff`. The figures below are those of 1.1.
+`scan_en` is timed in the `shift` mode as a scan input, 5 ns on the
+shift clock, with no case analysis; the other three modes hold it by case
+analysis. The flow's constraints have timed and repaired it on `core_clk`
+since release 1.0. `make test` passes on this RTL (commit `814839a`):
+bench, 98.4% of lines and 97.9% of branches, 30 of 30 mutants and 20 of
+20 in control logic.
+
+Release 1.2 is not signed off. Run r28 (runs/r28_layout.rst, figures of
+commit `814839a`) laid out that RTL from an empty `build/` with the base
+flow, its ECO round and the Vt swap (`make vt`):
+
+- Setup at SS +1.1 ps and hold at FF +4.5 ps in the flow's final report,
+  with 0 router markers. Hold at FF misses the specification's 5 ps
+  margin by 0.5 ps on one scan hop from the ungated tree into a gated
+  subtree whose clock comes 38 ps later.
+- Only the sign-off command's slack group ran on r28 (84 of 84 items passed in all four modes: setup +1.1 ps at SS, hold +27.6 ps at SS, +15.3 ps at TT and +4.5 ps at FF; setup in `shift`, with `scan_en` timed, +947.7 ps).
+  The whole sign-off, the project's checks and the views have not run on
+  it. views/ and `runs/signoff.csv` still hold the figures of 1.1, and
+  doc/release.rst is still the notes of 1.1.
+
+The spare-cell layout (flow variant `spare`, run r27, runs/r27_spare.rst)
+is not part of a release and is not signed off: hold at FF missed by
+9.7 ps there. The metal-only change stage and its rehearsal
+(flow/tcl/metal_eco.tcl and flow/eco/) stand outside the build and CI.
+They run at commit `1e60d48`, with `make metal-eco` and `make rehearsal`
+on that layout, where the rehearsal's route stopped with DRT-1231.
 
 ## Targets and results
 
@@ -103,8 +97,8 @@ the whole sign-off of run r26 (`make signoff` with the flow of commit
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the Murphi models of the sync
-ordering rule, the RTL (frozen), the testbench with coverage and mutants
+Closed for release 1.1 (run r26): the specification and interface, the Murphi models of the sync
+ordering rule, the RTL of 1.1, the testbench with coverage and mutants
 in CI (no surviving mutant), the constraints of the four modes, the
 floorplan, scan swap and stitching, detailed routing to no marker with a
 clean LVS trace, the clock tree at SS and FF on the routed layout, the
@@ -114,7 +108,10 @@ views with their checks (views/, of run r26), the integration notes, the
 test records of the memory test and scan shift (runs/r26_tests.rst), and
 the whole sign-off with the project's checks on it (run r26).
 
-Open: nothing in signoff/pending. What is not measured here stands in the
+Open for release 1.2: the whole sign-off, the project's checks, the views,
+the integration notes' figures and the release notes on run r28, and the
+0.5 ps by which hold at FF misses the 5 ps margin there (runs/r28_layout.rst).
+Nothing stands in signoff/pending. What is not measured here stands in the
 release notes' known weaknesses: hold read at the top with eight
 instances is not run, and the macros have abstract models with a typical
 view only.
@@ -146,8 +143,7 @@ signed off.
 | `make vt` | The Vt swap on the first ECO round's routed database, in a flow variant of its own; sign-off reads its database |
 | `make eco2-place`, `make eco2` | A second ECO round on the first round's routed database, outside sign-off (run r25 made the clock worse) |
 | `make views`, `make check-views` | The hand-off views and their checks |
-| `make vt FLOW_VARIANT=spare` | The spare-cell layout of release 1.2, through its ECO round and Vt swap |
-| `make metal-eco`, `make rehearsal` | The metal-only change on the spare layout's routed database, and its sign-off (`signoff/vcq_rehearsal.toml`) |
+| `make vt FLOW_VARIANT=spare` | The spare-cell layout of run r27, through its ECO round and Vt swap (not released) |
 | `make check-spares`, `make scan-hops` | The spare clusters and revision ties against the RTL; direct scan hops between clock-gate subtrees |
 | `make records RUN=... COMMIT=...` | The test record of the memory test and scan shift from the last `make signoff` |
 | `make model` | The Murphi models (outside CI) |
