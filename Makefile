@@ -46,7 +46,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt signoff ci-flow model \
+.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt holdfix signoff ci-flow model \
         check-floorplan check-flow test-checks pictures picture route-picture \
         congestion-picture clock-picture clean-flow
 
@@ -138,15 +138,30 @@ VT_STAGE    = $(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(VT_RESULTS)" PREVIOUS
 vt: eco
 	$(VT_STAGE) vtswap
 
+# ------------------------------------------------------------------
+# Hold fix
+# ------------------------------------------------------------------
+
+# Delay cells at the register pins that the Vt swap leaves below the
+# hold target, on its routed database, with an incremental route of the
+# nets that they touch.
+HOLD_VARIANT := $(LAYOUT_TAG)hold
+HOLD_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(HOLD_VARIANT)
+ORFS_HOLD     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(HOLD_VARIANT),$(ORFS))
+HOLD_STAGE    = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(HOLD_RESULTS)" PREVIOUS_RESULTS="$(VT_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_HOLD)",$(STAGE)))))
+
+holdfix: vt
+	$(HOLD_STAGE) holdfix
+
 # The database that sign-off, the checks and the views read
-FINAL_RESULTS = $(VT_RESULTS)
+FINAL_RESULTS = $(HOLD_RESULTS)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Every stage is rebuilt where its inputs changed, the first ECO round
-# and the Vt swap included, then the whole sign-off runs in its own folder on that
+# Every stage is rebuilt where its inputs changed, the first ECO round,
+# the Vt swap and the hold fix included, then the whole sign-off runs in its own folder on that
 # round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
@@ -154,9 +169,9 @@ FINAL_RESULTS = $(VT_RESULTS)
 # moves the figures.
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full$(if $(LAYOUT_TAG),-$(FLOW_VARIANT))
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(VT_VARIANT)
+SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(HOLD_VARIANT)
 
-signoff: vt
+signoff: holdfix
 	status=0; \
 	signoff run signoff/vcq.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \

@@ -184,3 +184,19 @@ export VT_HOLD_TARGET  = 5
 export VT_SLVT_LIMIT   = 0.30
 export VT_PASSES       = 30
 export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# ------------------------------------------------------------------
+# Hold fix
+# ------------------------------------------------------------------
+
+# Register endpoints that the Vt swap leaves below the hold target get
+# RVT buffers in front of the pin on its routed database
+# (flow/tcl/hold_fix.tcl), where setup at SS keeps the reserve. The
+# target stands 3 ps above the specification's 5 ps, since the new
+# nets are timed without wires until the final extraction.
+export HOLD_FIX_TARGET        = 8
+export HOLD_FIX_SETUP_RESERVE = 100
+export HOLD_FIX_CELL          = BUFx2_ASAP7_75t_R
+# The router found no access point on the scan-enable pin of
+# u_cmdbuf.head[336] beside a new cell (DRT-1231) until the pin's net,
+# which the fix does not touch, was routed again too.
+export HOLD_STRIP            ?= net15105

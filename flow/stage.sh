@@ -141,6 +141,19 @@ case $stage in
             VT_SDC=$previous_dir/6_final.sdc VT_SPEF=$previous_dir/6_final.spef VT_OUT=$RESULTS/6_1_fill.odb \
             && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
     ;;
+  holdfix)
+    section="Hold fix"
+    database=6_final.odb
+    previous=6_final.odb
+    previous_dir=${PREVIOUS_RESULTS:?}
+    outputs=('6_1_fill*' log:6_report.log log:hold_fix.log '6_final.odb' '6_final.def' '6_final.v'
+             '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/hold_fix.tcl "$tcl"/route_layers.tcl "$tcl"/supply.tcl "$tcl"/layer_rc.tcl
+            "$tcl"/final_report.tcl "$tcl"/timing.tcl)
+    target="run RUN_SCRIPT=$tcl/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix HOLD_DB=$previous_dir/6_final.odb \
+            HOLD_SDC=$previous_dir/6_final.sdc HOLD_SPEF=$previous_dir/6_final.spef HOLD_OUT=$RESULTS/6_1_fill.odb \
+            && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
+    ;;
   metaleco)
     section="Vt swap"
     database=6_final.odb

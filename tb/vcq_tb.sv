@@ -628,9 +628,10 @@ module vcq_tb;
         fail("reg_ack high during a management reset");
       if (reg_ack && !prev_reg_ack && !request_seen && mgmt_rst_n)
         fail("reg_ack rose without a request");
-      // Read data is defined from the first management reset on, so a
+      // Read data is defined once the first management reset has acted,
+      // three mgmt_clk edges into it (synchronizer and run stages), so a
       // netlist that powers up with random flop values is not judged
-      // before it.
+      // before that.
       if (!mgmt_reset_seen)
         ;
       else if (reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata)
@@ -647,7 +648,7 @@ module vcq_tb;
     prev_reg_ack    = reg_ack;
     prev_reg_rdata  = reg_rdata;
     prev_mgmt_reset = !mgmt_rst_n;
-    if (!mgmt_rst_n)
+    if (mgmt_reset_edges >= 3)
       mgmt_reset_seen = 1'b1;
   end
 

@@ -90,11 +90,13 @@ proc next_elements { net } {
 }
 
 # Inversions from the scan enable port to a pin, through buffers and
-# inverters, or -1 when another source drives it
+# inverters, or -1 when another source drives it. The depth bound only
+# stops a loop: the routed scan-enable tree is 16 buffers deep at its
+# deepest.
 proc enable_inversions { iterm } {
   set net [$iterm getNet]
   set inversions 0
-  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       return [expr { [$bterm getName] == $vcq::scan_enable ? $inversions : -1 }]
     }
