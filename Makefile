@@ -46,7 +46,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt holdfix signoff ci-flow model \
+.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt holdfix holdfix2 signoff ci-flow model \
         check-floorplan check-flow test-checks pictures picture route-picture \
         congestion-picture clock-picture clean-flow
 
@@ -142,9 +142,10 @@ vt: eco
 # Hold fix
 # ------------------------------------------------------------------
 
-# Delay cells at the register pins that the Vt swap leaves below the
-# hold target, on its routed database, with an incremental route of the
-# nets that they touch.
+# On the Vt swap's routed database: late flops moved to a nearer leaf of
+# their clock gate, far flop groups given a leaf buffer of their own,
+# delay cells at the register pins below the hold target, and an
+# incremental route of the nets that changed (flow/tcl/hold_fix.tcl).
 HOLD_VARIANT := $(LAYOUT_TAG)hold
 HOLD_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(HOLD_VARIANT)
 ORFS_HOLD     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(HOLD_VARIANT),$(ORFS))
@@ -153,15 +154,26 @@ HOLD_STAGE    = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subs
 holdfix: vt
 	$(HOLD_STAGE) holdfix
 
+# The same fix once more, on the first pass's routed and extracted
+# database: the clock changes of the first pass are timed there on their
+# routed wires, and the hold that they cost is mended.
+HOLD2_VARIANT := $(LAYOUT_TAG)hold2
+HOLD2_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(HOLD2_VARIANT)
+ORFS_HOLD2     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(HOLD2_VARIANT),$(ORFS))
+HOLD2_STAGE    = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(HOLD2_RESULTS)" PREVIOUS_RESULTS="$(HOLD_RESULTS)",$(subst ORFS="$(ORFS)",ORFS="$(ORFS_HOLD2)",$(STAGE)))))
+
+holdfix2: holdfix
+	$(HOLD2_STAGE) holdfix
+
 # The database that sign-off, the checks and the views read
-FINAL_RESULTS = $(HOLD_RESULTS)
+FINAL_RESULTS = $(HOLD2_RESULTS)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
 # Every stage is rebuilt where its inputs changed, the first ECO round,
-# the Vt swap and the hold fix included, then the whole sign-off runs in its own folder on that
+# the Vt swap and both passes of the hold fix included, then the whole sign-off runs in its own folder on that
 # round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
@@ -169,9 +181,9 @@ FINAL_RESULTS = $(HOLD_RESULTS)
 # moves the figures.
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full$(if $(LAYOUT_TAG),-$(FLOW_VARIANT))
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(HOLD_VARIANT)
+SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(HOLD2_VARIANT)
 
-signoff: holdfix
+signoff: holdfix2
 	status=0; \
 	signoff run signoff/vcq.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \

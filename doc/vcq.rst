@@ -986,6 +986,17 @@ Vt swap           On the routed database of the ECO round, with its extracted wi
                   one (hold: 5 ps at every corner, where setup keeps its target). The flavors share
                   outline and pin shapes, so no wire moves and no route follows. SLVT is
                   capped at 30% of the logic cells
+Hold fix          On the Vt swap's routed database, with its extracted wires at SS, TT and
+                  FF. A flop clocked later than 343 ps (derated) moves to the nearest
+                  sibling leaf of its clock gate whose flops come 10 ps earlier. A leaf
+                  whose flops lie in two groups more than 40 um apart gets a second buffer
+                  of its cell for the far group, fed from the same branch. Then each
+                  register pin below 8 ps of hold at any corner whose setup at SS keeps
+                  100 ps gets up to three RVT buffers (BUFx2) in front of it. Only the new
+                  cells are placed, and only the nets that the fix changed are routed
+                  again, incrementally, on the routed database. The fix runs twice: the
+                  second pass reads the first pass's extracted database, where the moved
+                  and split leaves are timed on their routed wires
 ================  ============================================================================
 
 Flops come out LVT because the LVT libraries are read first. The clock

@@ -196,6 +196,15 @@ export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_FIX_TARGET        = 8
 export HOLD_FIX_SETUP_RESERVE = 100
 export HOLD_FIX_CELL          = BUFx2_ASAP7_75t_R
+# Before that, a flop clocked later than 343 ps moves to the nearest
+# sibling leaf of its gate whose flops are clocked 10 ps earlier, so
+# that insertion (350 ps) and skew (80 ps, macro clock pins included)
+# keep some margin at SS.
+export CLOCK_FIX_TARGET       = 343
+export CLOCK_FIX_GAIN         = 10
+# A leaf whose flops lie in two groups more than 40 um apart gets a
+# second buffer for the far group, since its long wire slows the slew.
+export CLOCK_SPLIT_GAP        = 40
 # The router found no access point on the scan-enable pin of
 # u_cmdbuf.head[336] beside a new cell (DRT-1231) until the pin's net,
 # which the fix does not touch, was routed again too.

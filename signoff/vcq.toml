@@ -7,10 +7,10 @@ design   = "design.json"
 patience = 4
 
 # The layout that is signed off: its synthesis and its final database
-# (the hold fix's). make signoff gives both with -D.
+# (the second pass of the hold fix). make signoff gives both with -D.
 [vars]
 synth = "base"
-final = "hold"
+final = "hold2"
 
 [files]
 synth = "build/flow/results/asap7/vcq/$synth/1_2_yosys.v"
