@@ -988,7 +988,8 @@ Vt swap           On the routed database of the ECO round, with its extracted wi
                   capped at 30% of the logic cells
 Hold fix          On the Vt swap's routed database, with its extracted wires at SS, TT and
                   FF. A flop clocked later than 343 ps (derated) moves to the nearest
-                  sibling leaf of its clock gate whose flops come 10 ps earlier. A leaf
+                  sibling leaf of its clock gate that stands nearer to it than its own
+                  and whose flops come 10 ps earlier. A leaf
                   whose flops lie in two groups more than 40 um apart gets a second buffer
                   of its cell for the far group, fed from the same branch. Then each
                   register pin below 8 ps of hold at any corner whose setup at SS keeps

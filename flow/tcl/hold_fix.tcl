@@ -60,8 +60,9 @@ foreach inst [$block getInsts] {
 
 # A flop whose clock arrives later than CLOCK_FIX_TARGET moves to the
 # sibling leaf of its own leaf (a buffer on the same branch net, so under
-# the same clock gate) that lies nearest to it, where that leaf drives
-# only flops and their clock comes at least CLOCK_FIX_GAIN earlier. No
+# the same clock gate) that lies nearest to it, where that buffer stands
+# nearer to the flop than its own, drives only flops, and their clock
+# comes at least CLOCK_FIX_GAIN earlier. No
 # cell is added, and both leaf nets are routed again below. The arrivals
 # are the latest of the three corners, which is SS.
 set clock_target $::env(CLOCK_FIX_TARGET)
@@ -152,6 +153,8 @@ foreach entry $late {
   set buffer [$driver getInst]
   set branch [[input_iterm $buffer] getNet]
   lassign [$inst getLocation] x y
+  lassign [$buffer getLocation] cx cy
+  set current_distance [expr { abs($x - $cx) + abs($y - $cy) }]
   set best NULL
   set best_distance 0
   set best_latest 0
@@ -168,6 +171,9 @@ foreach entry $late {
     }
     lassign [$sibling getLocation] sx sy
     set distance [expr { abs($x - $sx) + abs($y - $sy) }]
+    if { $distance >= $current_distance } {
+      continue
+    }
     if { $best == "NULL" || $distance < $best_distance } {
       set best $sibling_net
       set best_distance $distance
@@ -175,7 +181,7 @@ foreach entry $late {
     }
   }
   if { $best == "NULL" } {
-    puts [format "clock %-60s %6.1f ps, not moved: no sibling leaf clocked %.0f ps earlier" $name $arrival $clock_gain]
+    puts [format "clock %-60s %6.1f ps, not moved: no nearer sibling leaf clocked %.0f ps earlier" $name $arrival $clock_gain]
     continue
   }
   dict set touched [$leaf getName] 1
