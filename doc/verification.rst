@@ -28,9 +28,12 @@ issued, dropped or rejected. After each core reset it checks that
 after release, or edge 3 in test mode). On the register port it checks
 that ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises or
 to zero in a management reset, and that a write is acknowledged with zero
-read data. The read-data check starts at the first management reset,
-since a netlist powers up with random flop values (the gate-level runs of
-r17 failed at 8 ns before this was corrected). The runs are listed below with what each adds. They are built
+read data. The read-data check starts three ``mgmt_clk`` edges into the
+first management reset, once the reset has reached the port's registers
+through its synchronizer and run stages, since a netlist powers up with
+random flop values. Judged from the reset's first edge, the gate-level
+runs of r28 from one random start failed at 18 ns, where the read data
+register took the core's read data, which has no core reset. The runs are listed below with what each adds. They are built
 once by Verilator. In the bench check of the sign-off of run r17 the
 twelve runs of the design's bench took 52 s
 together on a machine shared with the layout flow. Before the register

@@ -10,7 +10,8 @@ r28 is the base flow (``make vt``) of commit ``814839a``: the RTL with the
 register port's read data out of the core reset, ``OCCUPANCY`` counting
 the intake and skid registers and the ``REVISION`` register, the outline
 of release 1.1 and the chains ordered by clock net. The ECO round and the
-Vt swap ran on it as on r26. The flow started from an empty ``build/``.
+Vt swap ran on it as on r26, and the hold fix (``make holdfix``) on the
+Vt swap's routed database. The flow started from an empty ``build/``.
 
 Synthesis gave 53,799 cells (12,315.1 um2 with the macros at their
 Liberty area), against 52,832 for the frozen RTL. Placement reached
@@ -32,6 +33,7 @@ Global route     -3.7 ps / +8.0 ps      -35.9 ps / +13.4 ps    -49.3 ps / +14.8 
 Final            -81.6 ps / +9.1 ps     -60.6 ps / +8.5 ps     -126.6 ps / +12.1 ps
 ECO round        -49.3 ps / -12.2 ps    -40.2 ps / -22.2 ps    -61.9 ps / -0.1 ps
 Vt swap          +4.3 ps / +5.3 ps      +3.1 ps / -9.7 ps      +1.1 ps / +4.5 ps
+Hold fix         --                     --                     +2.2 ps / +8.0 ps
 ===============  =====================  =====================  =====================
 
 The worst path at every stage up to the ECO round is the arbiter's loop
@@ -73,18 +75,12 @@ hop that missed in r27: the chain leaves the free tree for a gated
 subtree whose clock comes 38 ps later. The swap found no slower flavor
 for the launching flop, which is a register of the AR loop.
 
-Not run
-=======
+Sign-off slack group on the Vt swap
+===================================
 
-The whole sign-off, the project's checks and the views were not run on
-r28. Only the slack group of the sign-off command ran on the Vt swap's
+Only the slack group of the sign-off command ran on the Vt swap's
 database (``signoff run signoff/vcq.toml -D synth=base -D final=vt
---only slack``), whose result follows.
-
-Sign-off slack group
-====================
-
-The slack group passed, 84 of 84 items, in all four modes at SS, TT and
+--only slack``). It passed, 84 of 84 items, in all four modes at SS, TT and
 FF on the sign-off command's own extraction. In the ``shift`` mode
 ``scan_en`` is timed as a scan input, with no case analysis. The worst
 items, from ``build/signoff/r28-slack/report.json``::
@@ -100,12 +96,35 @@ capture and bist give the same worst figures as func. The command's hold
 limit is zero, so the group passes, but the specification's 5 ps hold
 margin for flat timing (section 8.6) is missed at FF by 0.5 ps.
 
-Open
-====
+Hold fix
+========
 
-- Hold at FF: +4.5 ps against the 5 ps margin, on the scan hop above.
-  One delay cell in front of that ``SI`` pin, on the routed database,
-  would mend it; the chain order that makes such hops is the cause.
-- The whole sign-off, the project's checks (clock, SRAM paths, SLVT
-  share, scan, memory test, four-state, floorplan) and the views on r28.
+The hold fix (flow/tcl/hold_fix.tcl) read the Vt swap's routed database
+with its extracted wires at SS, TT and FF, found 11 register pins below
+its 8 ps target, all scan inputs of the command buffer, and put one RVT
+BUFx2 in front of each. Setup at SS kept at least 993 ps on each of
+them. Three of the 11 endpoint lines of its log and its summary::
 
+   hold  u_cmdbuf.g_queue[41].tail_entry[0]$_DFF_P_/SI     4.5 ps ->   23.0 ps, setup 1033.7 ps ->  993.1 ps, 1 cells
+   hold  u_cmdbuf.g_link[64].link_word[3]$_DFF_P_/SI       5.1 ps ->   15.7 ps, setup 1058.6 ps -> 1035.3 ps, 1 cells
+   hold  u_cmdbuf.g_link[16].link_word[5]$_DFF_P_/SI       8.0 ps ->   19.1 ps, setup 1064.1 ps -> 1040.0 ps, 1 cells
+   hold  delay cells 11 (BUFx2_ASAP7_75t_R), endpoints not mended 0, nets routed again 23
+   hold  markers left 0
+
+The figures after the arrows are estimates without the new wires. Only
+the 11 new cells were placed. The first route stopped with DRT-1231 (no
+access point) on the scan-enable pin of ``u_cmdbuf.head[336]``, next to
+a new cell, on a net that the fix had not touched; with that net's wires
+removed too (``HOLD_STRIP`` in flow/config.mk) the route of the 23 nets
+ended with 0 markers after four passes (34 minutes on 12 threads, most
+of it in the router's passes over the whole die). The final report of
+the extracted database::
+
+   final  slow setup WNS      2.2 ps  TNS        0.0 ps  failing      0
+   final  slow hold  WNS     30.0 ps  TNS        0.0 ps  failing      0
+   final  fast setup WNS    271.2 ps  TNS        0.0 ps  failing      0
+   final  fast hold  WNS      8.0 ps  TNS        0.0 ps  failing      0
+
+The design area is 13,711 um2 (55% of the core), 1 um2 more than after
+the Vt swap. The whole sign-off of this database is in
+runs/r28_signoff.rst.

@@ -11,7 +11,9 @@ constraints of commit ``65e4fc9``, on the hold fix's database of run r28
 (runs/r28_layout.rst), into ``build/signoff/full``, then the project's
 checks. The sign-off command ended with ``SIGNOFF FAIL``: the ``clocks``
 group failed, and the project's clock check failed at SS. Every other
-group and check passed. r28 is therefore not signed off.
+group of the command passed, and so did every project check that ran;
+the run was stopped in the views' checks, once the clock misses had been
+read (see below). r28 is therefore not signed off.
 
 A first run, with the bench of commit ``814839a``, failed ``gatesim`` in 12
 of 24 items: every run of the final netlist from the third random start
@@ -84,7 +86,10 @@ Project checks
 The SLVT share (16.0%), four-state, memory test (clean and with each
 planted fault), scan shift (24 chains of 323 to 324 flops), scan ports
 and SRAM path (worst 90.2 ps at ``u_cmdbuf_hi`` read address, 60 ps
-required) checks passed. The clock check passed at FF and failed at SS::
+required) checks passed, and the views' arc check passed at SS and TT.
+The run was stopped in the views' arc check at FF; the rest of the views'
+checks, the four-state run on the RTL and the floorplan check did not
+run. The clock check passed at FF and failed at SS::
 
    CLOCK insertion, 7689 flops                  351.9     350.0  FAIL
    CLOCK skew, flops                             70.8      80.0  PASS

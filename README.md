@@ -14,9 +14,8 @@ and memory BIST.
 ![Routed vcq, run r28](runs/route.png)
 
 The picture shows the signal metals (M2 to M7) of the routed design of run
-r28 (release 1.2, not signed off), drawn from its database, with the ten
-north and eight south macros outlined and named. r28 keeps the wires of
-its ECO round: its Vt swap moves no wire.
+r28 after its hold fix, drawn from its database, with the ten north and
+eight south macros outlined and named.
 
 ## Status
 
@@ -41,23 +40,33 @@ in the VCQ block specification, section 9.1:
 
 `scan_en` is timed in the `shift` mode as a scan input, 5 ns on the
 shift clock, with no case analysis; the other three modes hold it by case
-analysis. The flow's constraints have timed and repaired it on `core_clk`
-since release 1.0. `make test` passes on this RTL (commit `814839a`):
-bench, 98.4% of lines and 97.9% of branches, 30 of 30 mutants and 20 of
-20 in control logic.
+analysis. `make test` passes on this RTL and bench.
 
-Release 1.2 is not signed off. Run r28 (runs/r28_layout.rst, figures of
-commit `814839a`) laid out that RTL from an empty `build/` with the base
-flow, its ECO round and the Vt swap (`make vt`):
+Release 1.2 is not signed off. Its layout is run r28 (runs/r28_layout.rst:
+the base flow of commit `814839a` from an empty `build/`, its ECO round
+and the Vt swap) with the hold fix after it (`make holdfix2`):
 
-- Setup at SS +1.1 ps and hold at FF +4.5 ps in the flow's final report,
-  with 0 router markers. Hold at FF misses the specification's 5 ps
-  margin by 0.5 ps on one scan hop from the ungated tree into a gated
-  subtree whose clock comes 38 ps later.
-- Only the sign-off command's slack group ran on r28 (84 of 84 items passed in all four modes: setup +1.1 ps at SS, hold +27.6 ps at SS, +15.3 ps at TT and +4.5 ps at FF; setup in `shift`, with `scan_en` timed, +947.7 ps).
-  The whole sign-off, the project's checks and the views have not run on
-  it. views/ and `runs/signoff.csv` still hold the figures of 1.1, and
-  doc/release.rst is still the notes of 1.1.
+- The whole sign-off of r28 with one pass of the hold fix (11 delay cells
+  at scan inputs), commit `65e4fc9`, runs/r28_signoff.rst, ended with
+  `SIGNOFF FAIL vcq (not signed off): 28 passed; failed: clocks`. Clock
+  slew at TT reached 72.0 ps against 60 ps on 6 of 7,786 clock pins, and
+  the project's clock check failed at SS: insertion 351.9 ps against
+  350 ps, skew 84.2 ps against 80 ps with the macro clock pins. Setup
+  (+2.2 ps at SS), hold (+8.0 ps at FF), drop, slew, DRC, LVS, bench,
+  gate-level runs, coverage and mutants passed there.
+- Both misses come from leaves of the ECO round's clock-gate splits that
+  stretch over 60 to 100 um. The hold fix now moves late flops to a
+  nearer leaf of their gate and gives a far flop group a leaf buffer of
+  its own, and runs twice, the second time on the first pass's extracted
+  wires (run r29, runs/r29_clock.rst). On r29's first pass the project's
+  clock check passes at SS (insertion 342.7 ps, skew 75.3 ps with the
+  macro pins) and FF, setup at SS is +1.0 ps, and hold at FF is 0.0 ps,
+  which the second pass sets out to mend with 10 delay cells. The second
+  pass's route had not ended (29 markers after three passes) when these
+  figures were written, at commit `0763643`.
+- The views, the whole sign-off and the project's checks have not run on
+  r29. views/ holds the views of r28's one-pass hold fix (commit
+  `65e4fc9`), and `runs/signoff.csv` still holds the figures of 1.1.
 
 The spare-cell layout (flow variant `spare`, run r27, runs/r27_spare.rst)
 is not part of a release and is not signed off: hold at FF missed by
@@ -104,17 +113,24 @@ floorplan, scan swap and stitching, detailed routing to no marker with a
 clean LVS trace, the clock tree at SS and FF on the routed layout, the
 static drop, clock and data slew, setup and hold at every corner with the
 specification's 5 ps hold margin, the SRAM path margin, the hand-off
-views with their checks (views/, of run r26), the integration notes, the
+views with their checks (views/ of run r26 at commit `9d32b7c`), the integration notes, the
 test records of the memory test and scan shift (runs/r26_tests.rst), and
 the whole sign-off with the project's checks on it (run r26).
 
-Open for release 1.2: the whole sign-off, the project's checks, the views,
-the integration notes' figures and the release notes on run r28, and the
-0.5 ps by which hold at FF misses the 5 ps margin there (runs/r28_layout.rst).
-Nothing stands in signoff/pending. What is not measured here stands in the
-release notes' known weaknesses: hold read at the top with eight
-instances is not run, and the macros have abstract models with a typical
-view only.
+Open for release 1.2: the clock slew at TT and the clock insertion and
+skew at SS on its layout (the clock check passes on r29's first pass;
+the slew at TT is not yet measured there, and nothing is signed off),
+the views, the whole sign-off and the project's checks on the second
+pass of the hold fix, the integration notes' figures and the release
+notes. Nothing stands in signoff/pending. What is not measured here
+stands in the release notes' known weaknesses: hold read at the top with
+eight instances is not run, and the macros have abstract models with a
+typical view only. One behaviour found by reasoning and not tested is
+open too: when a management reset falls while a read's acknowledge is
+crossing, `reg_rdata` can take the read data at the last `mgmt_clk` edge
+before the reset takes effect in the port, with `reg_ack` staying low,
+and holds it for one cycle until the reset clears it (the VCQ block
+interface, section 6.1, says it changes only as `reg_ack` rises).
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
@@ -136,11 +152,13 @@ signed off.
 | `make ci-flow` | The flow through global placement and its checks, as CI runs it |
 | `make early` | Early sign-off of constraints and taps on the placed database |
 | `make route`, `make final` | Clock tree, global and detailed routing, filler cells and GDS |
-| `make signoff` | Every stage, the ECO round, the Vt swap, the views, the whole sign-off and the project's own checks |
+| `make signoff` | Every stage, the ECO round, the Vt swap, the hold fix, the views, the whole sign-off and the project's own checks |
 | `make checks` | The project's own checks (clock, SRAM slack, Vt, X, BIST, scan, scan pins) |
 | `make pictures` | The placed, routed, usage and clock-tree pictures in runs/ |
 | `make eco-place`, `make eco` | The first ECO round on the routed database, in a flow variant of its own: the repair, then the route |
-| `make vt` | The Vt swap on the first ECO round's routed database, in a flow variant of its own; sign-off reads its database |
+| `make vt` | The Vt swap on the first ECO round's routed database, in a flow variant of its own |
+| `make holdfix` | On the Vt swap's routed database: late flops moved to a nearer clock leaf, far flop groups given a leaf buffer of their own, delay cells at register pins below 8 ps of hold, and an incremental route, in a flow variant of its own |
+| `make holdfix2` | The second pass of the hold fix, on the first pass's extracted database; sign-off reads its database |
 | `make eco2-place`, `make eco2` | A second ECO round on the first round's routed database, outside sign-off (run r25 made the clock worse) |
 | `make views`, `make check-views` | The hand-off views and their checks |
 | `make vt FLOW_VARIANT=spare` | The spare-cell layout of run r27, through its ECO round and Vt swap (not released) |
