@@ -80,18 +80,25 @@ no leaf, and put one delay cell at each of 10 scan inputs below 8 ps::
    hold  u_queue_state.g_queue[51].weight_value[0]$_DFF_P_/SI    2.5 ps ->   13.3 ps, setup 1071.0 ps -> 1047.1 ps, 1 cells
    hold  u_cmdbuf.g_link[10].link_word[5]$_DFF_P_/SI             8.0 ps ->   18.9 ps, setup 1058.3 ps -> 1034.1 ps, 1 cells
 
-Its route of the changed nets left 79, 38 and 29 markers after the
-router's first three passes. The session ended there, 40 minutes into
-the pass, so the second pass has no final database, no final report and
-no clock check yet. The sign-off command's clocks group, started on the
-first pass's database beside it, had not ended either.
+Its route of the 23 changed nets ended with 0 markers after four passes
+of the router (42 minutes in all). The final report::
+
+   final  slow setup WNS      0.8 ps  TNS        0.0 ps  failing      0
+   final  slow hold  WNS     25.0 ps  TNS        0.0 ps  failing      0
+   final  fast setup WNS    271.1 ps  TNS        0.0 ps  failing      0
+   final  fast hold  WNS      8.2 ps  TNS        0.0 ps  failing      0
+
+The design area is 13,715 um2. The project's clock check on it passed at
+both corners: insertion 342.7 ps and skew 75.4 ps with the macro pins at
+SS, 220.0 ps and 58.2 ps at FF. The sign-off command's clocks group,
+started on the first pass's database, was stopped unfinished when the
+session ended, so the clock slew at TT has not been measured on r29.
 
 Open
 ====
 
 - The views, the whole sign-off and the project's checks on the second
-  pass. The sign-off command's clocks group (clock slew at TT) has not
-  passed on any r29 database yet.
+  pass (``make signoff``). The clock slew at TT is not measured on r29.
 - A move to a leaf 45 to 51 um away, as in the second pass, can bring
   back the long leaf wires that the split removed. The rule bounds the
   distance only by the flop's own leaf.

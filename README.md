@@ -61,9 +61,10 @@ and the Vt swap) with the hold fix after it (`make holdfix2`):
   wires (run r29, runs/r29_clock.rst). On r29's first pass the project's
   clock check passes at SS (insertion 342.7 ps, skew 75.3 ps with the
   macro pins) and FF, setup at SS is +1.0 ps, and hold at FF is 0.0 ps,
-  which the second pass sets out to mend with 10 delay cells. The second
-  pass's route had not ended (29 markers after three passes) when these
-  figures were written, at commit `0763643`.
+  which the second pass mends with 10 delay cells: its final report gives
+  setup +0.8 ps at SS and hold +8.2 ps at FF with 0 router markers, and
+  the clock check passes there (342.7 ps, 75.4 ps at SS), flow of commit
+  `0763643`. The clock slew at TT is not yet measured on r29.
 - The views, the whole sign-off and the project's checks have not run on
   r29. views/ holds the views of r28's one-pass hold fix (commit
   `65e4fc9`), and `runs/signoff.csv` still holds the figures of 1.1.
