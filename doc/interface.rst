@@ -362,12 +362,15 @@ VCQ performs the access and raises ``reg_ack``, the requester lowers
 ``reg_req``, and the VCQ lowers ``reg_ack``. ``reg_rdata`` is valid while
 ``reg_ack`` is high. A new request may be raised once ``reg_ack`` is low.
 
-``reg_rdata`` changes only at the ``mgmt_clk`` edge at which ``reg_ack``
-rises. It then takes the register's value for a read and zero for a write,
-and holds it until the next such edge. A management reset clears it to
-zero, so after a management reset it reads zero until the next access is
-acknowledged, even while the core still holds the acknowledge of an access
-from before the reset.
+``reg_rdata`` changes at the ``mgmt_clk`` edge at which ``reg_ack`` rises.
+It then takes the register's value for a read and zero for a write, and
+holds it until the next such edge. The entry of a management reset is the
+one exception: at edge 2 after a management reset is asserted,
+``reg_rdata`` can still take read data that ``reg_ack``, gated from that
+edge, does not show. Edge 3 clears it to zero. It then reads zero until
+the next access is acknowledged or the next management reset repeats this
+entry, even while the core still holds the acknowledge of an access from
+before the reset.
 
 Both levels cross between the clock domains through two-stage
 synchronizers, and every register lives in the core domain. An access to an

@@ -28,7 +28,10 @@ issued, dropped or rejected. After each core reset it checks that
 after release, or edge 3 in test mode). On the register port it checks
 that ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises or
 to zero in a management reset, and that a write is acknowledged with zero
-read data. The read-data check starts three ``mgmt_clk`` edges into the
+read data. This check is stricter than the interface, section 6.1, which
+lets ``reg_rdata`` take read data at edge 2 after a management reset is
+asserted: a run that met that case would fail there, and every run
+passes, so none has met it. The read-data check starts three ``mgmt_clk`` edges into the
 first management reset, once the reset has reached the port's registers
 through its synchronizer and run stages, since a netlist powers up with
 random flop values. Judged from the reset's first edge, the gate-level

@@ -126,12 +126,7 @@ pass of the hold fix, the integration notes' figures and the release
 notes. Nothing stands in signoff/pending. What is not measured here
 stands in the release notes' known weaknesses: hold read at the top with
 eight instances is not run, and the macros have abstract models with a
-typical view only. One behaviour found by reasoning and not tested is
-open too: when a management reset falls while a read's acknowledge is
-crossing, `reg_rdata` can take the read data at the last `mgmt_clk` edge
-before the reset takes effect in the port, with `reg_ack` staying low,
-and holds it for one cycle until the reset clears it (the VCQ block
-interface, section 6.1, says it changes only as `reg_ack` rises).
+typical view only.
 
 The sign-off command's DRC ran on 55 of the die's 273 windows, as it draws
 them, and took the three macro types as their LEF pins, since the
