@@ -46,7 +46,7 @@ STAGE = ORFS="$(ORFS)" RESULTS="$(FLOW_RESULTS)" PROJECT=$(PROJECT) \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt holdfix holdfix2 signoff ci-flow model \
+.PHONY: all synth floorplan gplace place cts grt route final eco-place eco eco2-place eco2 vt holdfix holdfix2 pinfix signoff ci-flow model \
         check-floorplan check-flow test-checks pictures picture route-picture \
         congestion-picture clock-picture clean-flow
 
@@ -165,15 +165,39 @@ HOLD2_STAGE    = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(sub
 holdfix2: holdfix
 	$(HOLD2_STAGE) holdfix
 
+# ------------------------------------------------------------------
+# Pin positions
+# ------------------------------------------------------------------
+
+# On the second hold-fix pass's database: every signal pin is put back at
+# its position in the LEF abstract of release 1.1, which the chip routes
+# to, and the nets of the moved pins are routed again
+# (flow/tcl/pin_fix.tcl). The base flow's pin placer follows the
+# placement, so a new layout moves the pins. The LEF is taken from the
+# release commit (VIEWS_RELEASE); the stage runs again only when its
+# content changes.
+PINS_VARIANT := $(LAYOUT_TAG)pins
+PINS_RESULTS  = $(FLOW_WORK)/results/asap7/vcq/$(PINS_VARIANT)
+PINS_LEF      = $(FLOW_WORK)/pins/release.lef
+ORFS_PINS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(PINS_VARIANT),$(ORFS))
+PINS_STAGE    = $(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=$(ROUTE_CORES) ,$(subst FLOW_SETTINGS="$(NUM_CORES) ,FLOW_SETTINGS="$(ROUTE_CORES) ,$(subst RESULTS="$(FLOW_RESULTS)",RESULTS="$(PINS_RESULTS)" PREVIOUS_RESULTS="$(HOLD2_RESULTS)" PIN_LEF=$(PINS_LEF),$(subst ORFS="$(ORFS)",ORFS="$(ORFS_PINS)",$(STAGE)))))
+
+pinfix: holdfix2
+	mkdir -p $(dir $(PINS_LEF))
+	git show $(VIEWS_RELEASE):views/vcq.lef > $(PINS_LEF).new
+	grep -q '^ *SIZE ' $(PINS_LEF).new
+	mv $(PINS_LEF).new $(PINS_LEF)
+	$(PINS_STAGE) pinfix
+
 # The database that sign-off, the checks and the views read
-FINAL_RESULTS = $(HOLD2_RESULTS)
+FINAL_RESULTS = $(PINS_RESULTS)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
 # Every stage is rebuilt where its inputs changed, the first ECO round,
-# the Vt swap and both passes of the hold fix included, then the whole sign-off runs in its own folder on that
+# the Vt swap, both passes of the hold fix and the pin stage included, then the whole sign-off runs in its own folder on that
 # round's database, then each of the project's checks. The checks run even when
 # sign-off or another check fails, and any failure fails the target. The gate-level checks simulate the routed netlist; the
 # four-state check runs on the RTL as well.
@@ -181,9 +205,9 @@ FINAL_RESULTS = $(HOLD2_RESULTS)
 # moves the figures.
 SIGNOFF_OUT   := $(PROJECT)/build/signoff/full$(if $(LAYOUT_TAG),-$(FLOW_VARIANT))
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(HOLD2_VARIANT)
+SIGNOFF_VARS   = -D synth=$(FLOW_VARIANT) -D final=$(PINS_VARIANT)
 
-signoff: holdfix2
+signoff: pinfix
 	status=0; \
 	signoff run signoff/vcq.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS); do \

@@ -48,12 +48,13 @@ South  ``core_clk``, ``core_rst_n``, ``mgmt_clk``,          M5     --
 
 ``core_clk`` is placed at the centre of the south edge. No pin lies above
 or below a macro, so each pin faces a channel of standard cells or the gap
-in the south macro row. Along each edge the pin placer puts the pins next
-to the logic that they serve, so the order follows the layout and can
-change from one build to the next. The exact order and position of every
-pin are given by the LEF view and by ``vcq_pins.csv`` of the hand-off views
-(section 10), which lists each edge from its west or south end with the
-layer and centre of each pin.
+in the south macro row. Release 1.2 keeps every pin of release 1.1 at its
+position and on its layer: the layout's last stage puts the pins back
+where the LEF view of 1.1 has them, and the hand-off views' checks
+compare the LEF view with that of 1.1. The exact order and position of
+every pin are given by the LEF view and by ``vcq_pins.csv`` of the
+hand-off views (section 10), which lists each edge from its west or
+south end with the layer and centre of each pin.
 
 2 Clocks
 ========
@@ -560,8 +561,8 @@ it.
 =================
 
 ``make views`` writes the views below into ``build/views``, from the final
-database of the ECO round, which sign-off reads, and from its GDS and
-extracted parasitics. Figures that rest on the SRAM macro models are
+database that sign-off reads (the pin stage's, after the hold fix), and
+from its GDS and extracted parasitics. Figures that rest on the SRAM macro models are
 estimates, because those models are abstract and have a typical view only.
 
 .. list-table::

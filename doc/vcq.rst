@@ -998,6 +998,11 @@ Hold fix          On the Vt swap's routed database, with its extracted wires at 
                   again, incrementally, on the routed database. The fix runs twice: the
                   second pass reads the first pass's extracted database, where the moved
                   and split leaves are timed on their routed wires
+Pins              On the hold fix's routed database: every signal pin goes back to its
+                  position and layer in the LEF abstract of release 1.1, and the nets of
+                  the moved pins are routed again, incrementally. No cell moves. The pin
+                  placer of the floorplan puts pins next to the logic that global
+                  placement puts near each edge, so a new layout moves them
 ================  ============================================================================
 
 Flops come out LVT because the LVT libraries are read first. The clock

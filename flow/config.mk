@@ -209,3 +209,10 @@ export CLOCK_SPLIT_GAP        = 40
 # u_cmdbuf.head[336] beside a new cell (DRT-1231) until the pin's net,
 # which the fix does not touch, was routed again too.
 export HOLD_STRIP            ?= net15105
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# The pin stage (flow/tcl/pin_fix.tcl) puts every signal pin back at its
+# position in a release's LEF abstract and routes the moved pins' nets
+# again. It has no setting of its own beyond the route's above.

@@ -154,6 +154,19 @@ case $stage in
             HOLD_SDC=$previous_dir/6_final.sdc HOLD_SPEF=$previous_dir/6_final.spef HOLD_OUT=$RESULTS/6_1_fill.odb \
             && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
     ;;
+  pinfix)
+    section="Pins"
+    database=6_final.odb
+    previous=6_final.odb
+    previous_dir=${PREVIOUS_RESULTS:?}
+    outputs=('6_1_fill*' log:6_report.log log:pin_fix.log '6_final.odb' '6_final.def' '6_final.v'
+             '6_final.sdc' '6_final.spef' '6_1_merged.gds' '6_final.gds')
+    inputs=("$tcl"/pin_fix.tcl "$tcl"/route_layers.tcl "$tcl"/layer_rc.tcl "$tcl"/final_report.tcl
+            "$tcl"/timing.tcl "${PIN_LEF:?}")
+    target="run RUN_SCRIPT=$tcl/pin_fix.tcl RUN_LOG_NAME_STEM=pin_fix PIN_DB=$previous_dir/6_final.odb \
+            PIN_SDC=$previous_dir/6_final.sdc PIN_LEF=$PIN_LEF PIN_OUT=$RESULTS/6_1_fill.odb \
+            && cp $RESULTS/6_1_fill.sdc $RESULTS/6_final.sdc && $ORFS do-6_report do-gds"
+    ;;
   metaleco)
     section="Vt swap"
     database=6_final.odb

@@ -34,3 +34,4 @@ r28_vt,mended RTL: base flow and ECO round and Vt swap (not signed off),1.1,0.0,
 r28_hold,hold fix on the Vt swap of r28: 11 delay cells and an incremental route,2.2,0.0,8.0,0,0 router markers,13711
 r29_hold,hold fix first pass with clock leaves on the Vt swap of r28 (12 flops moved; 15 leaves split; 11 delay cells),1.0,0.0,0.0,0,0 router markers,13714
 r29_hold2,second pass of the hold fix on r29 (5 flops moved; 10 delay cells),0.8,0.0,8.2,0,0 router markers,13715
+r30_pins,pin stage on r29's second hold-fix pass: 575 of 588 signal pins back at release 1.1's positions (no cell moved),1.0,0.0,8.2,0,0 router markers,13715

@@ -7,10 +7,10 @@ design   = "design.json"
 patience = 4
 
 # The layout that is signed off: its synthesis and its final database
-# (the second pass of the hold fix). make signoff gives both with -D.
+# (the pin stage after the hold fix). make signoff gives both with -D.
 [vars]
 synth = "base"
-final = "hold2"
+final = "pins"
 
 [files]
 synth = "build/flow/results/asap7/vcq/$synth/1_2_yosys.v"
