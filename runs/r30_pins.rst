@@ -60,6 +60,6 @@ Router markers                         0           0
 Design area                            13,715 um2  13,715 um2
 =====================================  ==========  ==========
 
-The port paths keep their budgets: no path of the final report moved by
-more than the 0.2 ps of setup at SS. The whole sign-off on this database
-follows in runs/r30_signoff.rst.
+The final report gives the worst paths of the whole block only. The port
+paths are judged by the whole sign-off on this database, in
+runs/r30_signoff.rst.
