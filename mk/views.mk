@@ -220,8 +220,13 @@ check-views-fail: check-views-arcs-ss check-views-top-fail $(VIEWS_OUT)/vcq.lef 
 	  VIEWS_OUTPUT=$(VIEWS_FAIL)/vcq_ss_driven.lib $(VIEWS_SESSION) $(VIEWS_BIN)/liberty.tcl
 
 # The top check must fail on a slower arc at either margin: in_full[63]
-# 100 ps late at SS misses setup, and the hold of reg_wdata[29] 15 ps
-# longer at FF leaves a positive slack under the 5 ps hold margin.
+# 300 ps late at SS misses setup, and the hold of reg_wdata[29] 18 ps
+# longer at FF leaves a positive slack under the 5 ps hold margin. The
+# delays are sized to the views of the signed-off layout, where the test
+# top gives in_full[63] 229.5 ps of setup slack at SS and reg_wdata[29]
+# 20.9 ps of hold slack at FF (release 1.1's views needed 100 and 15 ps).
+# A layout whose slack there moves can make this check fail until they are
+# sized again.
 # Arguments: corner, pin, timing type, table, delay in ps, folder and
 # the expected message.
 define views_slow_top
@@ -238,5 +243,5 @@ VIEWS_SLOW_HOLD  = TOP FAIL FF hold slack [0-9.]+ ps below 5\.0 ps from (west|ea
 
 check-views-top-fail: $(VIEWS_OUT)/vcq.lef $(VIEWS_LIBERTY) $(VIEWS_BIN)/top.tcl tests/cases/views_top.v \
                       tests/cases/views_top.sdc $(VIEWS_SLOW)
-	$(call views_slow_top,ss,in_full[63],rising_edge,cell_rise,100,slow_setup,$(VIEWS_SLOW_SETUP))
-	$(call views_slow_top,ff,reg_wdata[29],hold_rising,fall_constraint,15,slow_hold,$(VIEWS_SLOW_HOLD))
+	$(call views_slow_top,ss,in_full[63],rising_edge,cell_rise,300,slow_setup,$(VIEWS_SLOW_SETUP))
+	$(call views_slow_top,ff,reg_wdata[29],hold_rising,fall_constraint,18,slow_hold,$(VIEWS_SLOW_HOLD))
