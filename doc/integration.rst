@@ -19,10 +19,10 @@ VCQ block specification.
 
 The block is a rectangle of 203.580 x 129.060 um. Its signals are routed on
 M1 to M7, and M8 and M9 carry nothing but its power mesh. The figures in
-these notes come from the whole sign-off of run r26, the build of release
-1.1 (the base flow of run r20, one ECO round on its routed database, and a
-Vt swap on the round's routed database), and from the project's checks on
-that database. Figures of earlier runs
+these notes come from the whole sign-off of run r30, the build of release
+1.2 (the base flow of run r28, one ECO round on its routed database, a Vt
+swap on the round's routed database, two passes of the hold fix of run
+r29, and the pin stage), and from the project's checks on that database. Figures of earlier runs
 are named with their run.
 
 1.1 Edges and pin order
@@ -96,7 +96,7 @@ arrival at the block's registers. The chip's root must therefore reach the
 ``core_clk`` pin of each instance earlier than the registers of its
 neighbours by the block's insertion delay. The delay differs between
 corners, so the tree is balanced at each of them against the figures
-below, from the sign-off of run r26 on extracted wires. They count from the
+below, from the sign-off of run r30 on extracted wires. They count from the
 clock port with the specification's BUFx2 driving it, as the block's
 constraints do; the Liberty views are written without that driving cell,
 so their clock tree figures read about 50 ps lower at SS.
@@ -104,18 +104,19 @@ so their clock tree figures read about 50 ps lower at SS.
 ======  ==============  ====================================
 Corner  Conditions      Mean ``core_clk`` arrival at registers
 ======  ==============  ====================================
-SS      0.63 V, 100 C   304.8 ps
-TT      0.70 V, 25 C    228.7 ps
-FF      0.77 V, 0 C     187.8 ps
+SS      0.63 V, 100 C   293.8 ps
+TT      0.70 V, 25 C    218.4 ps
+FF      0.77 V, 0 C     177.3 ps
 ======  ==============  ====================================
 
 The specification holds insertion to at most 350 ps and skew within 80 ps
 at flops and macro clock pins alike, at SS and FF on extracted wires, and
 every register on a port path within 62.5 ps (5% of the period) of the
-mean arrival. The routed tree of run r26 meets them at both corners, in
-the project's clock check: 333.8 ps and 49.5 ps at SS, and 214.4 ps and
-38.9 ps at FF, with the flops' mean arrival at 309.9 ps and 190.4 ps and
-the macro clock pins between 253.8 and 350.0 ps at SS. Its port registers
+mean arrival. The routed tree of run r30 meets them at both corners, in
+the project's clock check: 342.7 ps and 75.3 ps at SS, and 220.0 ps and
+58.2 ps at FF, macro clock pins included, with the flops' mean arrival at
+298.8 ps and 179.9 ps and the macro clock pins between 262.7 and 350.0 ps
+at SS. Its port registers
 pass at sign-off. The chip's timing must take the figures of the build
 that it integrates.
 
@@ -125,14 +126,13 @@ that it integrates.
 Flat timing at the top, with eight instances, reads hold inside a block a
 few ps worse than the block alone. The block therefore keeps at least 5 ps
 of hold slack at SS and at FF on extracted wires (VCQ block specification,
-section 8.6). Release 1.1 meets it: the sign-off of run r26 measured
-+14.3 ps at SS, +12.1 ps at TT and +5.3 ps at FF. The worst paths run
+section 8.6). Release 1.2 meets it: the sign-off of run r30 measured
++25.0 ps at SS, +18.5 ps at TT and +8.2 ps at FF. The worst paths run
 from one flop into the scan input of the next on its chain (``QN`` to
-``SI``): at FF from ``g_queue[13].index_value[6]`` to
-``g_queue[61].index_value[6]``, at SS and TT from ``occupancy[319]`` to
-``g_queue[39].credit_value[3]``. The chip's flat timing must read them
-with the block's views. 1.0 missed this margin by
-17.2 ps at FF; the Vt swap of run r26 closed it (runs/r26_vt.rst).
+``SI``): at FF from ``g_link[20].link_word[6]`` to
+``g_link[29].link_word[6]``, at SS and TT from
+``g_queue[3].credit_value[0]`` to ``g_queue[1].credit_value[0]``. The
+chip's flat timing must read them with the block's views.
 
 3 Resets
 ========
@@ -216,7 +216,7 @@ test can be started from it.
 -------------------------
 
 The power of the routed block is 90.6 mW at 800 MHz, from the
-sign-off of run r26. It is computed on the final netlist with its extracted
+sign-off of run r30. It is computed on the final netlist with its extracted
 parasitics and the activity of the testbench's workload run
 (``+test=workload``, seed 1). In that run all 64 queues are active. The
 fetch engine offers 18 rounds of four commands per queue, 4,608 in all,
@@ -261,9 +261,9 @@ from the LEF view of the build that it integrates.
 ---------------
 
 At the workload power and the macro powers above, sign-off's drop
-analysis of the routed database of run r26 gives a static drop of
-0.999% on VDD (6.99 mV), worst at the ``u_cpl_addr`` macro, and 1.671% on
-VSS (11.7 mV), worst at the ``u_qstate_owner`` macro, both on the north
+analysis of the routed database of run r30 gives a static drop of
+1.000% on VDD (7.0 mV), worst at the ``u_cpl_addr`` macro, and 1.698% on
+VSS (11.9 mV), worst at the ``u_qstate_owner`` macro, both on the north
 row, against 2% per rail. The grid of run r17 gave 2.93% and 3.16%.
 
 The block is one level, so the whole 2% is its own. The drop of the chip's
@@ -422,7 +422,7 @@ Bits     Wrappers                                   Macros                      
 ----------
 
 The block has full scan in 24 chains, each from ``scan_in[n]`` to
-``scan_out[n]`` on the south edge. Run r26 has 7,770 scan flops in chains
+``scan_out[n]`` on the south edge. Run r30 has 7,770 scan flops in chains
 of 323 and 324 flops. Chains 0 to 5 also pass through the flops of the
 management domain, with a lockup latch (DLLx1) where they enter and leave
 it, 12 latches in all. The two stages of each reset synchronizer are the
@@ -506,9 +506,9 @@ it.
        60 ps SRAM path margin, which the stage budgets leave out. Paths
        into and out of the macros are repaired against 1,190 ps from
        placement on (run r17).
-     - SRAM path script, 60 ps of setup slack: run r26 passes, with the
-       command buffer's read address worst at 64.8 ps (``u_cmdbuf_hi``),
-       launched from ``u_cmdbuf.stale`` (1.0 kept 23.5 ps). ``capture`` mode timing in sign-off, and
+     - SRAM path script, 60 ps of setup slack: run r30 passes, with the
+       command buffer's read address worst at 89.9 ps (``u_cmdbuf_hi``),
+       launched from ``u_cmdbuf.forward_from[6]``. ``capture`` mode timing in sign-off, and
        ``+test=testmode`` for the bypass values.
    * - Shared memory-test controllers fanning out to 18 collars across
        the outline
@@ -528,7 +528,8 @@ it.
        310 ps and 35 ps of skew, to leave room for routed wires.
      - Clock script on the tree, global-route and routed databases, with
        all 24 macro pins. Run r15 reached 375.1 ps and 112.4 ps of skew at
-       SS once routed; runs r24 and r26 pass at both corners (section 2.2).
+       SS once routed; runs r24, r26 and r30 pass at both corners
+       (section 2.2).
    * - Shared command buffer filled by queues that hold entries without
        issuing them, when their credit limits add up to 128 or more, which
        stalls every queue (VCQ design review, R2-3)
@@ -540,9 +541,10 @@ it.
        port with no command lost.
    * - Hold inside the block read in flat timing at the top
      - At least 5 ps of hold slack at SS and FF on extracted wires. The
-       ECO round repairs hold with 12 ps of margin on estimated wires, and
-       the Vt swap after it with 5 ps on extracted wires.
-     - Sign-off timing at SS and FF: run r26 passes (section 2.3).
+       ECO round repairs hold with 12 ps of margin on estimated wires, the
+       Vt swap after it with 5 ps on extracted wires, and the hold fix
+       with 8 ps.
+     - Sign-off timing at SS and FF: run r30 passes (section 2.3).
 
    * - Completion writes aimed by a guest: a sync's 64-bit completion
        address is the guest's own command field and leaves on

@@ -800,6 +800,11 @@ wires                    beside it on the same input, each driving half of the f
 Vt swap, on extracted    A buffer of the chain below a clock gate may take a slower Vt where
 wires                    a hold miss runs from that gate's registers with no cell between
                          two registers (run r26: seven buffers, to LVT or RVT)
+Hold fix, on extracted   A flop clocked later than 343 ps at SS moves to a nearer sibling
+wires                    leaf of its gate whose flops come 10 ps earlier; a leaf whose flops
+                         lie in two groups more than 40 um apart gets a buffer of its cell
+                         for the far group, on the same branch (run r29: 17 flops moved in
+                         two passes, 15 leaves split)
 =======================  ====================================================================
 
 The tree builder gives each gated net of 8 to 17 flops a root buffer and

@@ -102,3 +102,7 @@ Open
 - A move to a leaf 45 to 51 um away, as in the second pass, can bring
   back the long leaf wires that the split removed. The rule bounds the
   distance only by the flop's own leaf.
+
+Both open items were then measured in the whole sign-off of r29
+(runs/r29_signoff.rst): the clock slew at TT was 52.8 ps, 0 of 7,786
+pins over 60 ps, and the clock check passed there.
