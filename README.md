@@ -25,8 +25,11 @@ in `runs/signoff.csv`; runs/r30_signoff.rst). Every project check of that
 run passed but the bad-input part of the views' check, whose two slowed
 arcs were sized to release 1.1's views and left the test top passing on
 r30's; sized to r30's views (commit `824733c`), `make check-views`
-passes on the same database. The release notes are doc/release.rst.
-Nothing stands in signoff/pending.
+passes on the same database. The release run (`signoff run
+signoff/vcq.toml --release` at commit `302d6a6`) on the same database
+ended with `SIGNOFF PASS vcq: 30 passed`, its record group matching
+`runs/signoff.csv`. The release notes are doc/release.rst. Nothing stands
+in signoff/pending.
 
 Release 1.2 changes the RTL of 1.1 in three places, each with its reason
 in the VCQ block specification, section 9.1:
